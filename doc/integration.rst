@@ -36,10 +36,10 @@ Ports
      - 500 ps
    * - Rename
      - south
-     - ``rename_valid``, ``rename_tag[5:0]``, ``rename_slot_valid[4:0]``,
+     - ``rename_valid``, ``rename_tag[6:0]``, ``rename_slot_valid[4:0]``,
        ``rename_op[499:0]``
      - out
-     - 512
+     - 513
      - 445 ps
    * -
      - south
@@ -55,15 +55,15 @@ Ports
      - 555 ps
    * - Flush
      - east
-     - ``flush_valid``, ``flush_tag[5:0]``
+     - ``flush_valid``, ``flush_tag[6:0]``
      - in
-     - 7
+     - 8
      - 555 ps
    * - Commit
      - east
-     - ``commit_valid``, ``commit_tag[5:0]``, ``commit_record[255:0]``
+     - ``commit_valid``, ``commit_tag[6:0]``, ``commit_record[255:0]``
      - out
-     - 263
+     - 264
      - 500 ps
    * - Ring
      - west
@@ -128,10 +128,12 @@ clock to the neighbouring blocks must be balanced against it, because every port
 budget counts from the mean arrival inside the block.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring side. Both are active
-low and may be asserted at any time, asynchronously. Their release is synchronized
-inside the block. The flops reset synchronously, so the clock of a domain must run
-while its reset is released, and ``fetch_ready`` rises within three ``clk`` cycles
-after that. The microcode store has no reset.
+low and may be asserted at any time, asynchronously, for any length. Inside the
+block each is caught at once and then passes two plain registers, so it reaches
+the flops on the third clock edge after it falls and leaves them on the fifth
+after it rises. The flops reset synchronously, so the clock of a domain must run
+while its reset is asserted and released, and ``fetch_ready`` rises at the fifth
+``clk`` edge after the release at the latest. The microcode store has no reset.
 
 A core reset drops every group in flight, returns the credit count to 8 and
 restarts tags at 0. Rename's credit state and input queue and the back end's view
@@ -164,7 +166,9 @@ the chip level and is timed as a ring input.
 The microcode store holds the routines of the load and store multiple and string
 instructions, and it has no reset. After power-up, lines 0 to 6 must be written
 over the ring before any microcoded instruction is fetched. A core reset keeps the
-store's contents, so it needs no reload.
+store's contents, so it needs no reload. The ``lswx`` line must mark src_c valid
+in its access templates, and the back end must copy src_c to dst for an access
+past the XER count (see *Banting-disp interface*, section "Microcode sequencer").
 
 Supply and technology
 ---------------------

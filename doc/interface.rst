@@ -67,8 +67,8 @@ Ports
      - A group is on the rename port in this cycle
    * - ``rename_tag``
      - out
-     - 6
-     - The group's tag, which is its completion table entry
+     - 7
+     - The group's tag. Bits 5:0 are its completion table entry
    * - ``rename_slot_valid``
      - out
      - 5
@@ -88,7 +88,7 @@ Ports
    * - ``finish_tag``
      - in
      - 48
-     - Tag of report i in bits ``[6*i+5:6*i]``
+     - Completion table entry of report i (bits 5:0 of the group's tag) in bits ``[6*i+5:6*i]``
    * - ``finish_slot``
      - in
      - 24
@@ -99,15 +99,15 @@ Ports
      - A flush in this cycle
    * - ``flush_tag``
      - in
-     - 6
-     - The oldest group to discard
+     - 7
+     - Tag of the oldest group to discard
    * - ``commit_valid``
      - out
      - 1
      - A group commits
    * - ``commit_tag``
      - out
-     - 6
+     - 7
      - Its tag
    * - ``commit_record``
      - out
@@ -250,9 +250,11 @@ most 8 groups are ever outstanding at rename. Rename must return one credit for
 every group that appears on its port, including a group that it drops because of
 a flush. It must never return more credits than groups it has received.
 
-The tag is the group's completion table entry. Tags are given out in order,
-0, 1, ..., 63, 0, and after a flush continue from the flush tag (see
-`Flush`_).
+A tag has 7 bits. Bits 5:0 are the group's completion table entry, and bit 6
+changes each time the entries wrap around. Tags are given out in order, 0, 1,
+..., 127, 0, and after a flush continue from the flush tag (see `Flush`_). Two
+groups 64 tags apart use the same entry and differ in bit 6, so a flush can tell
+the oldest of 64 groups in flight from the tag after the youngest.
 
 Latency
 ~~~~~~~
@@ -1482,6 +1484,17 @@ lk, aa and bo are 0. The register numbers and the remaining fields are:
 
 A specifier whose template valid bit is 0 is all zero, whatever its number.
 
+An access names its own register, (R + k) mod 32, as its src_c number. A store
+template marks src_c valid in the GPR file, since that register holds the data.
+The ``lswx`` templates T1 to T3 must mark it valid in the GPR file too, because
+the XER count is not known until after rename has given the dst of all 32
+accesses new physical registers. An ``lswx`` access past the count is not done as
+a load. The back end copies its src_c value to its dst and reports it finished
+as usual, so the registers that the instruction must leave unchanged keep their
+values. For example, ``lswx r5`` with a count of 8 loads r5 and r6, and its other
+30 accesses copy r7 to r31 and r0 to r4 onto themselves. The block sends all 32
+accesses alike whatever the count.
+
 The routine is sent as G = max(1, ceil(N/2)) groups. The first group holds T0
 in slot 0 and accesses 0 and 1 (where they exist) in slots 1 and 2. Group g of
 the later ones holds accesses 2g and 2g + 1 in slots 0 and 1. Each group needs a
@@ -1583,31 +1596,35 @@ Slot summary, zero for an empty slot:
 Flush
 -----
 
-A flush is a cycle F with ``flush_valid`` high. ``flush_tag`` names the oldest group
-to discard. It must be a group already sent and not committed, or the tag after the
-youngest group sent. A group has committed once it has appeared on the commit port,
-so the group on the commit port in F has committed. Let H be the oldest group in
-flight in F (not yet on the commit port), N the number of groups holding entries
-(0 to 64) and d = (``flush_tag`` - H) mod 64.
+A flush is a cycle F with ``flush_valid`` high. ``flush_tag`` is the 7-bit tag of
+the oldest group to discard. It must be a group already sent and not committed, or
+the tag after the youngest group sent. A group has committed once it has appeared
+on the commit port, so the group on the commit port in F has committed. Let H be
+the tag of the oldest group in flight in F (not yet on the commit port), or the
+next tag to be given out when none is, N the number of groups holding entries (0
+to 64) and d = (``flush_tag`` - H) mod 128.
 
 - When d is between 1 and N, the groups with tags H + d to H + N - 1 are
   discarded. The groups before them stay, and the oldest may commit as usual
-  (it then appears on the commit port in F + 1).
+  (it then appears on the commit port in F + 1). With d = N no group in flight
+  is discarded, even with all 64 entries in use.
 - When d is 0, every group in flight is discarded, and none appears on the commit
-  port in F + 1. With 64 groups in flight a flush naming the oldest discards all
-  64, and the back end cannot flush and keep all 64.
+  port in F + 1.
 - When d is more than N, the flush names a group that has committed (such as the
   one on the commit port in F) and is taken as naming the oldest group in flight,
-  so every group in flight is discarded, as for d = 0. A 6-bit tag cannot tell a
-  committed group from one in flight when 63 or 64 groups hold entries, so then
-  the back end must not name a committed group.
+  so every group in flight is discarded, as for d = 0.
+
+For example, with H = 10 and 64 groups in flight (tags 10 to 73), ``flush_tag``
+74 keeps all 64 and discards only what is not yet sent, 10 discards all 64, and
+9 (the group committed just before) also discards all 64.
 
 The flush also discards everything not yet sent: groups formed but not sent,
 the rows, the buffer, the input register, a fetch transfer that completes in F,
 and a running microcode routine. From F + 1 on no discarded tag appears on the
 rename port, and the next group sent gets the first discarded tag. The group on
 the rename port in F itself is sent. Rename drops it when its tag is at or after
-``flush_tag``, and returns its credit. Credits of groups discarded before they
+``flush_tag``, that is when (tag - ``flush_tag``) mod 128 is less than 64, and
+returns its credit. Credits of groups discarded before they
 were sent are restored inside the block, so when everything is idle the count is
 back at 8. Fetch restarts with the instruction after the last group committed or
 kept, which is the front end's job, except when that group is a sequencer group
@@ -1642,7 +1659,7 @@ Where requests meet
      - Cannot meet: an entry is read no earlier than the cycle after it is written
    * - Ring access to the microcode store and a sequencer read
      - The sequencer reads first and the ring access waits one cycle. The sequencer reads a line once per routine and keeps its templates, so a ring access never waits longer, and neither access is lost. Every group of a routine uses the line as it was when the routine's instruction became the head. A routine whose instruction is transferred after a write's response sees the new word, and one transferred earlier may see either. A line is patched only while no instruction that uses it can be fetched
-   * - Ring access while the core is in reset
+   * - Ring access while the ring side sees the core reset
      - Answered with status 1, no access
    * - Ring request for this station while its previous access is still open
      - Dropped without a response
@@ -1705,9 +1722,10 @@ keeps one access open at a time. An access is open from its header until its
 response starts, so a request header that arrives in the cycle a response starts
 is still dropped.
 
-When the core is in reset as a request completes, the status is 1 even if the
-address is bad. A core reset that comes after the core side has answered but
-before the response starts turns the response into status 1 with zero data.
+When the ring side sees the core reset (see `Resets and modes`_) as a request
+completes, the status is 1 even if the address is bad. A core reset that the ring
+side comes to see after the core side has answered but before the response starts
+turns the response into status 1 with zero data.
 
 Microcode address ``a`` (beat 1, bits 9:0) is template ``a mod 4`` of line
 ``a / 4``. A write stores the 64-bit data, and a read returns it. The store is
@@ -1739,26 +1757,37 @@ Register 0 (status), read-only:
 Resets and modes
 ----------------
 
-``rst_n`` resets the core domain. While it is asserted and until
-``fetch_ready`` first rises after it, no port of that domain takes a transfer:
-``fetch_ready``, ``rename_valid`` and ``commit_valid`` are 0, and
-``rename_credit``, finish reports and flushes are ignored. The buffer, rows,
-groups in flight and routine are dropped, the credit count returns to 8, tags
-restart at 0, and ``fetch_ready`` rises within three ``clk`` cycles after
-``rst_n`` is released. The microcode store keeps its contents. The ring side keeps
-passing frames and answers requests for this station with status 1 while the
-core domain is in reset. An access that was open when the core reset came is
-answered with status 1 and is not repeated after the reset. A write answered
-so may have been done, so the master reads it back.
+Each reset input is asserted asynchronously and may be a pulse of any width. A
+pulse is caught at once, and the reset then reaches the registers of a domain on
+a rising edge of that domain's clock, counted as follows. When a reset input
+falls between edges 0 and 1 of a clock, the registers are reset from edge 3 on
+(edge 4 when the fall is within a register's setup time of edge 1). When it rises
+between edges 0 and 1, edge 5 is the first at which they are out of reset. At edges
+1 and 2 after the fall the domain works as usual. Each domain also sees the other domain's reset,
+counted on its own clock in the same way.
+
+``rst_n`` resets the core domain. From the edge at which it reaches the registers
+until ``fetch_ready`` first rises after its release, no port of that domain takes
+a transfer: ``fetch_ready``, ``rename_valid`` and ``commit_valid`` are 0, and
+``rename_credit``, finish reports and flushes are ignored. Transfers in the
+cycles before that edge are made as usual, and what they brought in is dropped
+with the rest. The buffer, rows, groups in flight and routine are dropped, the
+credit count returns to 8, tags restart at 0, and ``fetch_ready`` rises at edge 5
+after the release at the latest. The microcode store keeps its contents. The ring
+side keeps passing frames, and while it sees the core reset it answers requests
+for this station with status 1. An access that was open when the ring side came
+to see the core reset is answered with status 1 and is not repeated after the
+reset, however short the reset. A write answered so may have been done, so the
+master reads it back.
 
 The crossing needs ``clk`` running for a ring access to complete, which it is in
-both modes. ``ring_rst_n`` resets the ring side. While it is asserted ``ring_out_valid`` is 0
-and ring beats are dropped, a frame in progress is dropped, and an open access
-is cancelled. The release passes a two-flop synchronizer, so the ring side takes
-beats again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises:
-the first beat it takes is the one present at that edge, and beats before it are
-dropped. A ring master that sends a request in the first cycle after the reset
-ends sends its header there. A cancelled write is not done unless the core side had already
+both modes. ``ring_rst_n`` resets the ring side. While it reaches the ring-side
+registers ``ring_out_valid`` is 0 and ring beats are dropped, a frame in progress
+is dropped, and an open access is cancelled. The ring side takes beats again
+from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises: the first
+beat it takes is the one present at that edge, and beats before it are dropped.
+A ring master that sends a request in the first cycle after the reset ends sends
+its header there. A cancelled write is not done unless the core side had already
 done it whole. The core domain keeps dispatching. The beat count restarts at the
 first valid beat after the reset is released.
 

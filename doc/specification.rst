@@ -273,7 +273,10 @@ Fetch ready
 
 Pointers
    The buffer and GCT pointers are 7 bits, with a wrap bit above the 6-bit index,
-   so a full table and an empty one differ.
+   so a full table and an empty one differ. The GCT's pointers are the tags
+   themselves, and the wrap bit goes out on the rename and commit ports and comes
+   back on ``flush_tag``, so a flush that keeps all 64 groups in flight differs
+   from one that discards them all.
 
 A rename stall therefore reaches only the group former. Its head stops, the rows
 stop being consumed, the buffer stops reading when no row is free, and
@@ -285,7 +288,7 @@ Flush
 ``flush_valid`` acts in its own cycle F. It arrives 555 ps into the cycle and only
 needs one gate before the stage valid registers and the GCT pointers. In F every
 group that is formed but not yet sent is killed and its credit restored, the GCT
-tail returns to ``flush_tag``, and every instruction not yet in a sent group is
+tail returns to ``flush_tag`` (compared over all 7 bits), and every instruction not yet in a sent group is
 dropped. That includes a fetch transfer completing in F and the sequencer's
 current routine. From F + 1 on no discarded tag reaches the rename port, and the
 group on the port in F is dropped by rename when its tag is at or after
@@ -394,11 +397,23 @@ Resets
 ------
 
 Each domain has its own reset input, ``rst_n`` and ``ring_rst_n``, active low. A
-reset is asserted asynchronously and released through a ``reset_sync`` in its
-domain. The flops behind it use a synchronous reset from that synchronizer,
-because no ASAP7 scan flop has an asynchronous reset. While a reset is asserted and for a few
-cycles after its release, the root gates of its domain stay open so the reset
-reaches every flop.
+reset is asserted asynchronously, and each domain takes it through a
+``reset_sync``. The flops behind it use a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. While a reset is asserted and for a few cycles
+after its release, the root gates of its domain stay open so the reset reaches
+every flop.
+
+In ``reset_sync`` a pair of flops with an asynchronous clear catches a pulse of
+any width and holds it for two edges past its end. Their clear has no timing
+relation to the clock, so two plain flops follow them, and only the second
+drives the synchronous resets, the clock-gate enables and, through them, the
+macro controls. Without those two flops a reset that falls just before an edge
+could reach the microcode store's write enable a cycle after its address, and a
+ring write would land on the wrong word of a store that no reset clears. With
+them, both edges of the reset are timed paths from a flop. The reset reaches the
+registers at the third clock edge after the input falls and leaves them at the
+fifth after it rises. ``scripts/check_reset_paths.tcl`` checks on the netlist
+that nothing but those plain flops is reached from a reset pin.
 
 No port accepts a transfer while the logic behind it is in reset. A reset of one
 domain alone does the following.
@@ -722,7 +737,7 @@ A fetch group holds its entry from its transfer until the former passes its last
 slot, which is at least 5 cycles. With the registered ``fetch_ready``, about 6
 entries would keep dispatch busy at one fetch group per cycle. The depth of 64 is
 the macro's, and it lets fetch run up to 512 instructions ahead while rename
-stalls. The GCT's 64 entries match the 6-bit tag.
+stalls. The GCT's 64 entries match the entry field of the 7-bit tag.
 
 Cells and decode lanes
 ~~~~~~~~~~~~~~~~~~~~~~
