@@ -19,7 +19,7 @@ module banting_disp
 
   // rename
   output logic         rename_valid,
-  output logic [5:0]   rename_tag,
+  output logic [6:0]   rename_tag,
   output logic [4:0]   rename_slot_valid,
   output logic [499:0] rename_op,
   input  logic         rename_credit,
@@ -31,11 +31,11 @@ module banting_disp
 
   // flush
   input  logic         flush_valid,
-  input  logic [5:0]   flush_tag,
+  input  logic [6:0]   flush_tag,
 
   // commit
   output logic         commit_valid,
-  output logic [5:0]   commit_tag,
+  output logic [6:0]   commit_tag,
   output logic [255:0] commit_record,
 
   // ring
@@ -368,11 +368,11 @@ module banting_disp
   // crossbar and rename port
   logic         stage_valid;
   logic         group_valid;
-  logic [5:0]   group_tag;
+  logic [6:0]   group_tag;
   logic [4:0]   group_slot_valid;
   logic [499:0] group_ops;
   logic [255:0] group_record;
-  logic [5:0]   alloc_tag;
+  logic [6:0]   alloc_tag;
 
   op_crossbar #(
     .DECODE_LANES (LANES)

@@ -12,12 +12,12 @@ module gct
 
   // allocation at the pick
   input  logic         alloc,
-  output logic [5:0]   alloc_tag,
+  output logic [6:0]   alloc_tag,
   output logic         entry_free,
 
   // dispatch from the crossbar stage
   input  logic         dispatch_valid,
-  input  logic [5:0]   dispatch_tag,
+  input  logic [6:0]   dispatch_tag,
   input  logic [4:0]   dispatch_mask,
   input  logic [255:0] dispatch_record,
 
@@ -26,11 +26,11 @@ module gct
   input  logic [47:0]  finish_tag,
   input  logic [23:0]  finish_slot,
   input  logic         flush_valid,
-  input  logic [5:0]   flush_tag,
+  input  logic [6:0]   flush_tag,
 
   // commit port
   output logic         commit_valid,
-  output logic [5:0]   commit_tag,
+  output logic [6:0]   commit_tag,
   output logic [255:0] commit_record,
 
   // record memories
@@ -53,7 +53,7 @@ module gct
   logic [4:0]  mask_q     [64];
   logic [4:0]  finished_q [64];
 
-  assign alloc_tag = tail_q[5:0];
+  assign alloc_tag = tail_q;
   assign in_flight = tail_q - head_q;
 
   // finish port registers
@@ -81,14 +81,15 @@ module gct
   logic [6:0] head_next;
 
   // flush range: d is the distance of the flush tag from the oldest group in
-  // flight. A tag beyond the groups in flight names one already committed (it
-  // left the commit port in this cycle or before), so every group is discarded.
+  // flight, over the 7-bit tags. d = N keeps every group in flight. A tag
+  // beyond that names one already committed (it left the commit port in this
+  // cycle or before), so every group is discarded.
   logic [6:0] flush_distance;
   logic       flush_all;
   logic [6:0] tail_after_flush;
 
-  assign flush_distance   = {1'b0, flush_tag - head_q[5:0]};
-  assign flush_all        = (flush_distance == 7'd0) || ((in_flight != 7'd64) && (flush_distance > in_flight));
+  assign flush_distance   = flush_tag - head_q;
+  assign flush_all        = (flush_distance == 7'd0) || (flush_distance > in_flight);
   assign tail_after_flush = flush_all ? head_q : head_q + flush_distance;
 
   // A group that the flush discards does not commit in the flush cycle. The
@@ -138,7 +139,7 @@ module gct
       valid_q <= '0;
     end else begin
       for (int e = 0; e < 64; e++) begin
-        if (dispatch_valid && (dispatch_tag == 6'(e))) begin
+        if (dispatch_valid && (dispatch_tag[5:0] == 6'(e))) begin
           valid_q[e] <= 1'b1;
         end else if ((commit && (head_entry == 6'(e))) || (flush_valid && !kept[e])) begin
           valid_q[e] <= 1'b0;
@@ -156,7 +157,7 @@ module gct
           reported[finish_slot_q[3*r +: 3]] = 1'b1;
         end
       end
-      if (dispatch_valid && (dispatch_tag == 6'(e))) begin
+      if (dispatch_valid && (dispatch_tag[5:0] == 6'(e))) begin
         mask_q[e]     <= dispatch_mask;
         finished_q[e] <= '0;
       end else begin
@@ -180,7 +181,7 @@ module gct
 
   always_ff @(posedge clk) begin
     if (dispatch_valid) begin
-      write_tag_q    <= dispatch_tag;
+      write_tag_q    <= dispatch_tag[5:0];
       write_record_q <= dispatch_record;
     end
   end
@@ -204,7 +205,7 @@ module gct
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      commit_tag    <= head_entry;
+      commit_tag    <= head_q;
       commit_record <= ram_rd_data;
     end
   end

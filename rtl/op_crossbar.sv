@@ -16,7 +16,7 @@ module op_crossbar
   input  logic [10*DECODE_LANES-1:0]  slot_select,
   input  logic                        group_end,
   input  logic                        seq_last,
-  input  logic [5:0]                  pick_tag,
+  input  logic [6:0]                  pick_tag,
   input  logic [63:0]                 row_a_addr,
   input  logic [63:0]                 row_b_addr,
 
@@ -29,7 +29,7 @@ module op_crossbar
   // the group leaving this stage
   output logic                        stage_valid,
   output logic                        group_valid,
-  output logic [5:0]                  group_tag,
+  output logic [6:0]                  group_tag,
   output logic [4:0]                  group_slot_valid,
   output logic [499:0]                group_ops,
   output logic [255:0]                group_record
@@ -43,7 +43,7 @@ module op_crossbar
   logic        seq_q;
   logic        end_q;
   logic        last_q;
-  logic [5:0]  tag_q;
+  logic [6:0]  tag_q;
   logic [63:0] addr_a_q;
   logic [63:0] addr_b_q;
 

@@ -7,7 +7,7 @@ module rename_out (
 
   // group from the crossbar stage
   input  logic         group_valid,
-  input  logic [5:0]   group_tag,
+  input  logic [6:0]   group_tag,
   input  logic [4:0]   group_slot_valid,
   input  logic [499:0] group_ops,
 
@@ -19,7 +19,7 @@ module rename_out (
 
   // rename port
   output logic         rename_valid,
-  output logic [5:0]   rename_tag,
+  output logic [6:0]   rename_tag,
   output logic [4:0]   rename_slot_valid,
   output logic [499:0] rename_op
 );

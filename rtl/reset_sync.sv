@@ -1,5 +1,7 @@
-// Reset synchronizer: asserts at once, releases after two clock edges.
-// In scan mode the raw input is passed on so that the tester controls reset.
+// Reset synchronizer: a pair of flops that clear at once and release after two
+// clock edges, then two plain flops, so that the reset reaches the domain on a
+// clock edge in both directions. In scan mode the raw input is passed on so
+// that the tester controls reset.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,7 +11,10 @@ module reset_sync (
 
   logic meta_n;
   logic sync_n;
+  logic stage_n;
+  logic timed_n;
 
+  // pulse catcher
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta_n <= 1'b0;
@@ -20,9 +25,16 @@ module reset_sync (
     end
   end
 
-  // The bypass is an OR rather than a mux. In scan mode sync_n is cleared
-  // with the pin, so the two agree; in functional mode the raw reset then has
-  // no path past the synchronizer, not even through a mux's consensus term.
-  assign rst_out_n = sync_n | (scan_mode & rst_in_n);
+  // The clear of sync_n has no timing relation to clk, so it must not fan out
+  // to synchronous resets, clock-gate enables or macro controls: a fall just
+  // before an edge would reach some registers in that cycle and others in the
+  // next. stage_n may go metastable on that fall and timed_n waits for it.
+  always_ff @(posedge clk) begin
+    stage_n <= sync_n;
+    timed_n <= stage_n;
+  end
+
+  // scan bypass
+  assign rst_out_n = scan_mode ? rst_in_n : timed_n;
 
 endmodule
