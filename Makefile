@@ -223,7 +223,7 @@ sim: bench-verilator bench-simulator
 
 # The checks of every landing, in order. Every step runs, so that one
 # failure does not hide the others. A step that needs a failed one fails too.
-CI_STEPS := signoff-bench tech synth placed-check equivalence signoff-early floorplan-check
+CI_STEPS := signoff-bench tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
 
 # Floorplan and scan targets, with the flow's variables in the environment
 floorplan-check: $(RESULTS)/3_3_place_gp.odb

@@ -95,9 +95,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n and ring_rst_n assert asynchronously and are released through reset
-# synchronizers (or, in scan mode, go straight to the flops). The path is
-# bounded to one core period so that the release reaches every flop in time.
+# rst_n and ring_rst_n reach only the clear pins of the reset synchronizers,
+# whose plain flops then drive every synchronous reset (in scan mode the pins go
+# straight to the flops). The path is bounded to one core period so that the
+# release reaches every flop in time in either mode.
 set_max_delay -ignore_clock_latency -from $resets $core_period
 # Removal at the synchronizers is left to their two stages.
 set_false_path -hold -from $resets

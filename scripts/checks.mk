@@ -98,8 +98,20 @@ check-routing:
 		> $(ROUTING_DIR)/check.log 2>&1 || { tail -5 $(ROUTING_DIR)/check.log; exit 1; }
 	grep 'router rule check' $(ROUTING_DIR)/check.log
 
+# Reset pins reach only the synchronizers' clear pins, and each flop with a
+# clear drives one flop's D pin
+RESET_NETLIST ?= $(SYNTH_DIR)/banting_disp.v
+RESET_DIR := $(CHECKS_DIR)/reset_paths
+
+check-reset-paths: $(RESET_NETLIST)
+	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	NETLIST=$(RESET_NETLIST) SDC_FILE=$(CHECK_SDC) LIBS='$(SLOW_LIBS)' \
+		$(LAYOUT_SHELL) scripts/check_reset_paths.tcl > $(RESET_DIR)/check.log 2>&1 || status=$$?; \
+	grep -E '^(MISS|reset pin|clear flop|==|PASS|FAIL)' $(RESET_DIR)/check.log | head -40; \
+	grep -q '^PASS: reset paths' $(RESET_DIR)/check.log
+
 # No shape on the removed layers in the final GDS
 check-layers: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $<
 
-.PHONY: check-scan check-idle-power check-clocks check-routing check-layers
+.PHONY: check-scan check-idle-power check-clocks check-routing check-layers check-reset-paths
