@@ -125,12 +125,14 @@ module gct
     end
   end
 
-  // entries
+  // entries that a flush keeps: fewer than d from the oldest. The compare
+  // works from head_q alone, not from the commit, because flush_tag arrives
+  // late in the cycle. The entry that commits is cleared by the commit anyway.
   logic [63:0] kept;
 
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      kept[e] = (6'(e) - head_next[5:0]) < 6'(tail_after_flush - head_next) || ((tail_after_flush - head_next) == 7'd64);
+      kept[e] = !flush_all && ({1'b0, 6'(e) - head_q[5:0]} < flush_distance);
     end
   end
 
