@@ -212,7 +212,8 @@ A flush is one cycle of ``flush_valid`` with ``flush_tag`` naming the oldest gro
 to discard, which must be a group sent and not committed, or the tag after the
 youngest group sent. The block acts in that same cycle, and from the next cycle no
 discarded tag reaches rename. Rename drops the group on its port in the flush
-cycle when its tag is at or after ``flush_tag``, and still returns its credit. The
+cycle unless ``flush_tag`` is that group's tag plus 1 (mod 128), and still
+returns its credit. The
 back end sends no finish report for a discarded group after the flush cycle, and
 fetch restarts with the instruction after the last group committed or kept, or
 at the microcoded instruction itself when that group is a sequencer group without

@@ -1622,9 +1622,11 @@ The flush also discards everything not yet sent: groups formed but not sent,
 the rows, the buffer, the input register, a fetch transfer that completes in F,
 and a running microcode routine. From F + 1 on no discarded tag appears on the
 rename port, and the next group sent gets the first discarded tag. The group on
-the rename port in F itself is sent. Rename drops it when its tag is at or after
-``flush_tag``, that is when (tag - ``flush_tag``) mod 128 is less than 64, and
-returns its credit. Credits of groups discarded before they
+the rename port in F itself is sent. It is the youngest group sent, so the flush
+keeps it only when ``flush_tag`` is its tag plus 1 (mod 128). Rename drops it in
+every other case, and returns its credit. A distance test such as "tag at or
+after ``flush_tag``" does not serve here, because with 64 groups in flight a
+flush naming the group committed just before is 64 tags behind the youngest. Credits of groups discarded before they
 were sent are restored inside the block, so when everything is idle the count is
 back at 8. Fetch restarts with the instruction after the last group committed or
 kept, which is the front end's job, except when that group is a sequencer group

@@ -291,8 +291,8 @@ group that is formed but not yet sent is killed and its credit restored, the GCT
 tail returns to ``flush_tag`` (compared over all 7 bits), and every instruction not yet in a sent group is
 dropped. That includes a fetch transfer completing in F and the sequencer's
 current routine. From F + 1 on no discarded tag reaches the rename port, and the
-group on the port in F is dropped by rename when its tag is at or after
-``flush_tag``. A group has committed once it is on the commit port, so a
+group on the port in F is dropped by rename unless ``flush_tag`` is its tag
+plus 1. A group has committed once it is on the commit port, so a
 ``flush_tag`` that names it is taken as naming the oldest group still in flight,
 and a group that the flush discards never reaches the commit port.
 
