@@ -193,6 +193,29 @@ $(EQUIV_DIR)/passed: $(RESULTS)/3_3_place_gp.odb $(SYNTH_DIR)/banting_disp.v FOR
 
 equivalence: $(EQUIV_DIR)/passed
 
+# Hand-off views of the routed block
+HANDOFF_DIR := build/handoff
+
+define timing_model
+VIEW=timing ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	SDC_FILE=constraints/timing_model.sdc LIBS='$(2)' CORNER=$(1) OUT=$(HANDOFF_DIR)/banting_disp_$(1).lib \
+	$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/timing_$(1).log 2>&1
+endef
+
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/banting_disp.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/banting_disp.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/banting_disp.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/banting_disp.sdc scripts/derive_tech.tcl $(HANDOFF_DIR)/
+	VIEW=abstract ODB_FILE=$(RESULTS)/6_final.odb OUT=$(HANDOFF_DIR)/abstract.lef \
+		$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
+	tclsh scripts/lef_pin_order.tcl rtl/banting_disp.sv $(HANDOFF_DIR)/abstract.lef $(HANDOFF_DIR)/banting_disp.lef
+	rm $(HANDOFF_DIR)/abstract.lef
+	$(call timing_model,slow,$(SLOW_LIBS))
+	$(call timing_model,fast,$(FAST_LIBS))
+	ls -l $(HANDOFF_DIR)
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/banting_disp.toml
 
@@ -249,4 +272,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci
+.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff

@@ -1,0 +1,4 @@
+# Functional mode for the hand-off timing model. The model is written without
+# the inputs' driving cell, which it would otherwise count into every arc.
+set timing_model_view 1
+source constraints/func.sdc
