@@ -232,5 +232,76 @@ R16 and R17 and the interface's wording on window entry and microcode patches:
      - The dispatch and flush model, and ``+test=flush`` (flush of the tag
        committed in the same and the previous cycle)
 
-None of the runs above is recorded yet. The testbench runs are being written,
-and the layout runs come with the first floorplan and the first full pass.
+A second review of the plan, which read it against the requirements and ran
+nothing, raised R20 to R24. Each case was then run on the design as it stood.
+R20, R21 and R22 failed and were fixed. R23 and R24 held for the plan but not for
+the design, which R17 and the crossing's rest state had already changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - With 6-bit tags and 64 groups in flight from H = 10, a mispredicted branch
+       in the youngest group (tag 9) needs a flush of the tag after it, which is
+       10, the same tag as a flush of everything. One reading drops 64 good
+       groups, the other keeps 64 bad ones. With 63 in flight a committed tag
+       reads as the tail (R19 had only forbidden that case).
+     - serious
+     - ``rename_tag``, ``flush_tag`` and ``commit_tag`` carry the wrap bit (7
+       bits), and the flush distance is taken mod 128, so d = 64 keeps all 64
+       groups and d = 0 discards them. Rename keeps the group on its port in F
+       only when ``flush_tag`` is its tag plus 1. R19's restriction is lifted.
+     - ``+test=flush`` (64 and 63 in flight at heads 10, 64 and 100, flushed at
+       the tag after the youngest, at H and at H - 1); it fails with a 6-bit
+       distance
+   * - R21
+     - ``lswx r5`` with an XER count of 8 sends 32 loads, and rename maps r7 to
+       r31 and r0 to r4 to new registers before the count is known. The 30
+       suppressed loads write nothing, so a later read of r7 waits forever or
+       reads a stale value.
+     - serious
+     - Every access already named its own register as src_c. The interface now
+       requires the ``lswx`` templates to mark src_c valid, and the back end to
+       copy src_c to dst for an access past the count and report it finished.
+     - ``+test=ucode`` (``lswx r5``, all 32 accesses with src_c equal to dst)
+   * - R22
+     - The reset synchronizers cleared at once and drove the synchronous resets
+       directly. A reset falling just before a ``clk`` edge could reach the
+       microcode store's write enable in one cycle and its address in the next,
+       and a ring write would then land on the wrong word of a store that no
+       reset clears. The same edge reached the clock-gate enables.
+     - serious
+     - ``reset_sync`` adds two plain flops after the pulse catcher, and only the
+       second drives resets and gate enables. Resets now reach the registers at
+       the third edge after the fall and leave at the fifth after the rise.
+     - ``make check-reset-paths`` (fails on the netlist of 2d8b524, where the
+       synchronizers drove 285 data pins), ``+test=resets`` (sub-cycle pulses
+       of both resets)
+   * - R23
+     - A flush naming the seventh group of ``lmw r4`` in the cycle it commits
+       keeps it, and fetch restarting after the last commit skips the rest of
+       the ``lmw``, so about half the registers are never loaded.
+     - serious for the plan
+     - Already handled (R17): the commit record's last bit is clear on a middle
+       group of a routine, and fetch then restarts at the microcoded
+       instruction, whose address the record gives.
+     - ``+test=flush`` (``lmw r4``, flush of the seventh group's tag on the
+       commit port, then the whole routine again)
+   * - R24
+     - A core reset of 3.3 ns during a ring write, shorter than a ``ring_clk``
+       period, lets the core side leave reset while the ring side still holds
+       ``req`` high, so the core takes the old request as a new one and writes
+       the store a second time.
+     - serious for the plan
+     - Already handled: after either reset the core side rests until it has
+       seen ``req`` low, and it acts only on a command whose valid bit its own
+       reset clears.
+     - ``+test=resets`` (47 phases of a 3.3 ns core reset against an open
+       microcode write, with the store read back), and the crossing model
+       (*Banting-disp protocol models*)

@@ -849,3 +849,10 @@ with its mutants, and coverage runs with every landing. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 and in ``runs/``. The outline (190.08 x 119.88 um) is fixed as a goal at this
 freeze.
+
+Since the freeze the RTL has changed for three review cases (*Banting-disp
+design review*, R20 to R22): the tags carry the completion table's wrap bit,
+``reset_sync`` has two plain flops after its pulse catcher, and the completion
+table compares the entries a flush keeps from its head pointer alone, because
+the wider tag had left the ``flush_tag`` path with 1.9 ps of setup slack. The
+record of these changes is ``runs/review_cases.rst``.
