@@ -193,6 +193,15 @@ $(EQUIV_DIR)/passed: $(RESULTS)/3_3_place_gp.odb $(SYNTH_DIR)/banting_disp.v FOR
 
 equivalence: $(EQUIV_DIR)/passed
 
+# The README's layout picture, drawn from the final DEF
+PICTURE_LEFS = $(TECH_LEF) $(foreach name,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+	fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(name).lef)
+
+picture: $(RESULTS)/6_final.gds
+	DEF=$(RESULTS)/6_final.def LEFS='$(PICTURE_LEFS)' PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+
 # Hand-off views of the routed block
 HANDOFF_DIR := build/handoff
 
@@ -272,4 +281,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff
+.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff picture

@@ -18,3 +18,5 @@ clock_tree_before,6_final,6_final,17.3,0.0,4.6,5,0,10833,46cd37b with the clock 
 clock_tree,6_final,6_final,21.8,0.0,5.6,11,0,10773,2d8b524,clock_tree.rst
 clock_tree_signoff,6_final,6_final (sign-off timing),26.7,0.0,4.8,,,10773,2d8b524,clock_tree.rst
 second_full_pass,6_final,6_final (sign-off),26.7,0.0,4.8,,0,,2d8b524,second_full_pass.rst
+review_trial_7bit_tags,6_final,6_final (sign-off timing),1.9,0.0,4.0,,0,,9de101a,review_cases.rst
+third_full_pass,6_final,6_final (sign-off),25.4,0.0,5.0,17,0,,9b010d7,review_cases.rst
