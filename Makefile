@@ -238,8 +238,18 @@ build/views/%.lib: $(KIT_DIR)/lib/NLDM/%.lib scripts/macro_power_view.py
 
 views: $(MACRO_VIEWS)
 
+# The sign-off command, then the project's own checks of what it does not
+# measure. Every step runs, and any failure fails the target.
+OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check-clocks check-scan \
+	check-idle-power
+
 signoff: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --out $(CI_DIR)/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(CI_DIR)/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
 
 signoff-early: $(RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out $(CI_DIR)/signoff_early

@@ -12,11 +12,13 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off run (the second full
-pass, `runs/second_full_pass.rst`, layout of commit 2d8b524) passed 27 checks and
-failed one, the router rule item, which cannot run on the derived technology and
+The design is **not signed off**. The last whole sign-off run passed every check
+but one, the router rule item, which cannot run on the derived technology and
 stands in `signoff/pending` as a fault of the command. RTL freeze is declared at
-commit 9b86a4b (`doc/specification.rst`, Status).
+commit 9b86a4b (`doc/specification.rst`, Status). Since then the RTL has changed
+for three review cases (7-bit tags, reset synchronizers with two plain flops,
+and the flush compare that the wider tag needed), recorded in
+`runs/review_cases.rst`.
 
 ## Targets and measured results
 
@@ -74,9 +76,12 @@ versions and which one runs each step.
 |---|---|
 | `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check |
 | `make` | Every stage from the committed files to the GDS, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off run on the final layout |
+| `make signoff` | The whole sign-off run on the final layout, then the project's own checks |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, netlist, SPEF, SDC, the abstract in the team's pin order, slow and fast timing models, and the technology derivation script |
 | `make sim` | The testbench in Verilator and in the simulator |
+| `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
 | `make check-scan check-idle-power check-clocks check-routing check-layers` | The project's own checks of the final layout |
+| `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
 
 ## Layout of the repository
