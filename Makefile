@@ -72,7 +72,7 @@ ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def \
 endef
 
 .PHONY: all tech synth floorplan gplace place cts route final FORCE
-all: final
+all: final views
 FORCE:
 
 # Technology
