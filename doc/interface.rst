@@ -1794,7 +1794,11 @@ done it whole. The core domain keeps dispatching. The beat count restarts at the
 first valid beat after the reset is released.
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both are 1,
-both clocks run at 100 MHz, every clock gate is open and the reset inputs reach
-the registers directly. The chains invert (the scan cells have only an inverted
+both clocks run at 100 MHz, every clock gate is open and the scan registers
+shift their chains, so they take neither function nor reset. In the capture cycles of
+a scan test ``scan_mode`` is 1 and ``scan_en`` 0. The block then works as in
+functional mode, except that the reset inputs reach the registers directly,
+with no synchronizer: a register is reset at every rising edge of its clock at
+which its reset input is low. The chains invert (the scan cells have only an inverted
 output), so a chain of length L shows ``scan_in`` on its ``scan_out`` after L
 shift cycles, inverted when L is odd.
