@@ -99,8 +99,28 @@ skew 11.6 ps at SS and 6.2 ps at FF, every scan chain shifts, 0 shapes on the
 removed layers, 0 router markers, and the macro branch leads its drivers by
 42.6 to 48.5 ps at FF.
 
-New in the third pass and not yet handled here: the mutant of the reset bypass
-in ``u_rst_ring_in_core`` (``scan_mode`` inverted) survives, and coverage does
-not reach the scan-mode branch of that bypass, because the testbench runs only
-the functional mode. The clock-gate hold terms, the crossbar's branch flag, one
+New in the third pass: the mutant of the reset bypass in
+``u_rst_ring_in_core`` (``scan_mode`` inverted) survived, and coverage did not
+reach the scan-mode branch of that bypass, because the testbench ran only the
+functional mode. Both are handled in the recorded pass below. The clock-gate hold terms, the crossbar's branch flag, one
 GCT record bit and the former's ``fits[7]`` survive as before.
+
+Recorded pass
+-------------
+
+The first ``--record`` run in a clean clone at 4521962 failed the gate-level item
+on the final netlist only::
+
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=resets: ... model: cycle 415912: group tag 127, expected 0
+
+The resets run had a phase at 100 MHz with ``scan_en`` and ``scan_mode`` both 1,
+written against the RTL, where ``scan_en`` only opens the clock gates. In the final
+netlist the registers then shift their chains and take no synchronous reset, so
+the tags did not restart. The phase now runs as scan capture (``scan_mode`` 1,
+``scan_en`` 0), and the interface says what shift and capture do with resets.
+The same layout, recorded again at a8e166a, passed 27 checks with the router rule
+item open (SIGNOFF OPEN): setup +25.4 ps, hold +5.0 ps, IR 2.33% and 2.29%,
+power 50.35 mW, lines and branches 100%, mutants 27 of 30 and 17 of 20. The
+reset bypass mutant of the third pass is now caught by the resets run.
+

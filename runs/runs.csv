@@ -20,3 +20,4 @@ clock_tree_signoff,6_final,6_final (sign-off timing),26.7,0.0,4.8,,,10773,2d8b52
 second_full_pass,6_final,6_final (sign-off),26.7,0.0,4.8,,0,,2d8b524,second_full_pass.rst
 review_trial_7bit_tags,6_final,6_final (sign-off timing),1.9,0.0,4.0,,0,,9de101a,review_cases.rst
 third_full_pass,6_final,6_final (sign-off),25.4,0.0,5.0,17,0,,9b010d7,review_cases.rst
+third_full_pass_recorded,6_final,6_final (sign-off),25.4,0.0,5.0,17,0,,a8e166a,review_cases.rst

@@ -22,35 +22,39 @@ and the flush compare that the wider tag needed), recorded in
 
 ## Targets and measured results
 
-Unless the row says otherwise, the figures come from the second full pass,
-`signoff run --record` on the layout that `make final` builds from commit
-2d8b524 (`runs/signoff.csv`).
+Unless the row says otherwise, the figures come from the third full pass,
+`signoff run --record` at commit a8e166a in a clean clone (`runs/signoff.csv`,
+`runs/review_cases.rst`), which ended SIGNOFF OPEN with 27 checks passed and the
+router rule item open. Its layout is the one that `make` builds from 4521962 (the
+design files did not change between the two, and the final DEF is identical),
+and the own checks ran on that layout.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 33 ps, 5% OCV | setup slack +26.7 ps | second full pass | met |
-| Hold at SS and FF | uncertainty 8 ps | hold slack +4.8 ps (FF) | second full pass | met |
-| Ring clock and scan shift | 100 MHz | both modes met | second full pass | met |
-| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | `sdc` and `constrained` pass | second full pass | met |
-| Throughput | one 5-operation group per cycle | 5000 operations per 1,000 cycles | testbench `+test=workload`, second full pass | met |
-| Latency | at most 10 cycles | 6 cycles | testbench `+test=latency`, second full pass | met |
-| Static IR drop | 3% per rail | VDD 2.34%, VSS 2.30% (estimate: typical-only macro views) | second full pass | met |
-| Idle power, standard cells | 15% of full load | 5.6% (0.815 of 14.627 mW) | `make check-idle-power`, layout of 2d8b524 | met |
-| Vt mix | SLVT at most 25% of cells | 5.2% | synthesis, `runs/synth_port_latency.rst` (1e9ff17) | met |
-| Outline | about 1.6:1 at 52% starting utilization | 190.08 x 119.88 um (1.59:1) at 45.5% | `make floorplan-check` (2d8b524) | open |
-| Pin sides | fetch N, rename S, finish, flush, commit E, ring W | all 1,336 pins on their edges in bit order | `make floorplan-check` (2d8b524) | met |
-| Removed layers | no shape on M8, M9, V7, V8 | 0 shapes | `make check-layers`, layout of 2d8b524 | met |
-| Scan | 16 chains under 500 flops | 15 x 359 on `clk`, 1 x 309 on `ring_clk`, all shift | `make check-scan`, layout of 2d8b524 | met |
-| Port skew | 5% of the period or 30 ps | 8.7 ps (SS), 5.9 ps (FF) | `make check-clocks`, layout of 2d8b524 | met |
-| Macro clock lead | 40 to 50 ps | 45.1 to 49.7 ps at FF, 64.9 to 87.0 ps at SS | `runs/clock_tree.rst` (2d8b524) | met at FF only |
-| DRC and LVS | no class beyond a stock block's | pass | second full pass | met |
-| Testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | second full pass | met |
-| Router rules | no marker | sign-off item cannot run (DRT-0233 on V9); own check 0 markers | `make check-routing`, layout of 2d8b524 | open (tool) |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 33 ps, 5% OCV | setup slack +25.4 ps | third full pass | met |
+| Hold at SS and FF | uncertainty 8 ps | hold slack +5.0 ps (FF) | third full pass | met |
+| Ring clock and scan shift | 100 MHz | both modes met | third full pass | met |
+| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | `sdc` and `constrained` pass | third full pass | met |
+| Throughput | one 5-operation group per cycle | 5000 operations per 1,000 cycles | testbench `+test=workload`, third full pass | met |
+| Latency | at most 10 cycles | 6 cycles | testbench `+test=latency`, third full pass | met |
+| Static IR drop | 3% per rail | VDD 2.33%, VSS 2.29% (estimate: typical-only macro views) | third full pass | met |
+| Idle power, standard cells | 15% of full load | 5.8% (0.835 of 14.443 mW) | `make check-idle-power`, layout of 4521962 | met |
+| Vt mix | SLVT at most 25% of cells | 5.8% after synthesis | `build/synth/cells.txt`, 4521962 | met |
+| Outline | about 1.6:1 at 52% starting utilization | 190.08 x 119.88 um (1.59:1) at 45.5% | `make floorplan-check`, 4521962 | open |
+| Pin sides | fetch N, rename S, finish, flush, commit E, ring W | all 1,339 pins on their edges in bit order | `make floorplan-check`, 4521962 | met |
+| Removed layers | no shape on M8, M9, V7, V8 | 0 shapes | `make check-layers`, layout of 4521962 | met |
+| Scan | 16 chains under 500 flops | 15 x 359 or 360 on `clk`, 1 x 309 on `ring_clk`, all shift | `make check-scan`, layout of 4521962 | met |
+| Port skew | 5% of the period or 30 ps | 7.3 ps (SS), 6.2 ps (FF) | `make check-clocks`, layout of 4521962 | met |
+| Macro clock lead | 40 to 50 ps | 42.6 to 48.5 ps at FF, 57.5 to 82.1 ps at SS | `make check-clocks`, layout of 4521962 | met at FF only |
+| Reset paths | no asynchronous edge into synchronous resets | 8 clear flops, each to one D pin | `make check-reset-paths`, 4521962 | met |
+| DRC and LVS | no class beyond a stock block's | pass | third full pass | met |
+| Testbench, coverage, mutants | 90% lines and branches; 85% of all and 70% of control mutants | 100% and 100%; 27 of 30 and 17 of 20 | third full pass | met |
+| Router rules | no marker | sign-off item cannot run (DRT-0233 on V9); own check 0 markers | `make check-routing`, layout of 4521962 | open (tool) |
 
-Cell count: 29,106 cells after synthesis and 35,505 placed after routing with
-`DECODE_LANES` = 8, the upper end of the accepted 6 to 8 and the value nearest
-the planned 50,000 (`runs/cell_count.rst`). Every figure that rests on the
-macros' typical-only views is an estimate.
+Cell count: 28,954 cells after synthesis and about 35,300 placed after routing
+with `DECODE_LANES` = 8, the upper end of the accepted 6 to 8 and the value
+nearest the planned 50,000 (`runs/cell_count.rst`). Every figure that rests on
+the macros' typical-only views is an estimate.
 
 ## Open items
 
@@ -58,12 +62,22 @@ macros' typical-only views is an estimate.
   logic synthesized to about 29,000 cells against the plan's 47,500, and the
   microcode column fixes the core height at 120 um.
 - Sign-off's router rule check stops on the derived technology (DRT-0233 on the
-  kit's V9 layer, which keeps no via once M9 is gone). Our own router rule check
-  (`make check-routing`) stands in.
+  kit's V9 layer, which keeps no via once M9 is gone), also with signoff 1.6d.
+  Our own router rule check (`make check-routing`) stands in.
 - The macro clock branch leads by 40 to 50 ps at FF, where hold binds, and by
   more at SS, since every delay of the tree scales alike.
-- Hold slack is a few picoseconds, and global routing leaves about a dozen
-  single-track overflows at macro pin edges that detailed routing clears.
+- Hold slack is 5 ps, and global routing leaves 17 single-track overflows at
+  macro pin edges that detailed routing clears.
+- Six mutants survive, and none changes what the ports show under the
+  interface's rules. Three are clock-gate hold terms (one of them drawn in both
+  sets) and change only clock activity. One GCT record bit is never read. The
+  crossbar's branch flag is reached only by a class-3 template, which the
+  interface forbids. The former's `fits[7]` mutant acts only in cycles whose pick
+  is not used. Each was run against the unchanged netlist in the four-state
+  simulator, and every port matched at every edge.
+- The RTL changed after the freeze for review cases R20 to R22
+  (`doc/design_review.rst`). A formal proof that the new flush compare equals
+  the old one did not finish, and the testbench stands for it.
 
 ## Building and testing
 
