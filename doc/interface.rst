@@ -1783,7 +1783,11 @@ reset, however short the reset. A write answered so may have been done, so the
 master reads it back.
 
 The crossing needs ``clk`` running for a ring access to complete, which it is in
-both modes. ``ring_rst_n`` resets the ring side. While it reaches the ring-side
+both modes. Its rules on resets also need at least three rising edges of ``clk``
+in each ``ring_clk`` period, and functional mode gives nine. With fewer, an access
+whose request rose after ``ring_rst_n`` fell can be done after the ring side has
+cancelled it (*Banting-disp protocol models*, finding 1). Scan capture runs both
+clocks at 100 MHz with direct resets, and the crossing model does not cover it. ``ring_rst_n`` resets the ring side. While it reaches the ring-side
 registers ``ring_out_valid`` is 0 and ring beats are dropped, a frame in progress
 is dropped, and an open access is cancelled. The ring side takes beats again
 from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises: the first

@@ -14,24 +14,21 @@ const
   -- rotation. Turn it off for traces in the tags of the ports.
   CANONICAL : true;
 
-  -- Let the back end also flush the group that committed in the cycle before,
-  -- which the interface takes as naming the oldest group left
-  LATE_FLUSH : false;
-
   -- Seeded fault, 0 for the design as specified: 1 unsent groups survive a
   -- flush, 2 a flush ignores the commit in its cycle, 3 can-send from the count
-  -- before the pick with the count falling at send, 4 pointers without the
-  -- wrap bit
+  -- before the pick with the count falling at send, 4 the flush range
+  -- compares tags without the wrap bit
   FAULT : 0;
 
 type
-  tag_t : 0..TAGS - 1;
-  pointer_t : 0..2 * TAGS - 1;
+  -- A tag is a table index with the wrap bit above it, as at the ports.
+  index_t : 0..TAGS - 1;
+  tag_t : 0..2 * TAGS - 1;
   slot_t : 0..SLOTS - 1;
-  -- 0 is no report, else tag * SLOTS + slot + 1
+  -- 0 is no report, else index * SLOTS + slot + 1
   report_choice : 0..TAGS * SLOTS;
-  -- 0 is no flush, TAGS + 1 names the last commit, else flush_tag + 1
-  flush_choice : 0..TAGS + 1;
+  -- 0 is no flush, else flush_tag + 1
+  flush_choice : 0..2 * TAGS;
   -- 0 is no group offered, else its operation count
   offer_choice : 0..SLOTS;
 
@@ -57,10 +54,10 @@ type
     port : stage_t;
 
     -- completion table, with the finish reports that arrived last cycle
-    head : pointer_t;
-    tail : pointer_t;
-    entry : array [tag_t] of entry_t;
-    reports_in : array [tag_t] of array [slot_t] of boolean;
+    head : tag_t;
+    tail : tag_t;
+    entry : array [index_t] of entry_t;
+    reports_in : array [index_t] of array [slot_t] of boolean;
     commit_valid : boolean;
     commit_tag : tag_t;
 
@@ -68,9 +65,9 @@ type
     rename_owed : 0..CREDITS;
 
     -- back end's view of the ports
-    known : array [tag_t] of boolean;
-    known_ops : array [tag_t] of array [slot_t] of boolean;
-    reported : array [tag_t] of array [slot_t] of boolean;
+    known : array [index_t] of boolean;
+    known_ops : array [index_t] of array [slot_t] of boolean;
+    reported : array [index_t] of array [slot_t] of boolean;
     next_tag : tag_t;
     next_commit : tag_t;
     last_commit_valid : boolean;
@@ -80,19 +77,15 @@ type
 var
   pipe : pipe_t;
 
-function held_count(oldest : pointer_t; next : pointer_t) : pointer_t;
+-- Tag arithmetic, over all bits
+function distance(older : tag_t; newer : tag_t) : tag_t;
 begin
-  return (next + 2 * TAGS - oldest) % (2 * TAGS);
+  return (newer + 2 * TAGS - older) % (2 * TAGS);
 end;
 
-function offset(oldest : pointer_t; tag : tag_t) : tag_t;
+function held(oldest : tag_t; next : tag_t; index : index_t) : boolean;
 begin
-  return (tag + TAGS - oldest % TAGS) % TAGS;
-end;
-
-function held(oldest : pointer_t; next : pointer_t; tag : tag_t) : boolean;
-begin
-  return offset(oldest, tag) < held_count(oldest, next);
+  return (index + TAGS - oldest % TAGS) % TAGS < distance(oldest, next);
 end;
 
 procedure clear_stage(var stage : stage_t);
@@ -102,50 +95,74 @@ begin
   stage.stale := false;
 end;
 
--- A flush of the tag after the group on the port keeps that group.
-function keeps_port(flush_tag : tag_t) : boolean;
+-- Rename keeps the group on its port in a flush cycle only when flush_tag is
+-- the tag after it, since that group is the youngest sent.
+function rename_drops(tag : tag_t; flush_tag : tag_t) : boolean;
 begin
-  if pipe.port.valid then
-    return flush_tag = (pipe.port.tag + 1) % TAGS & !pipe.known[flush_tag];
-  end;
-  return false;
+  return distance(tag, flush_tag) != 1;
 end;
 
 -- The back end reports an operation that it has seen on the rename port, in
 -- this cycle or before, and has not seen commit.
 function may_report(choice : report_choice) : boolean;
 var
-  tag : tag_t;
+  index : index_t;
   slot : slot_t;
 begin
   if choice = 0 then
     return true;
   end;
-  tag := (choice - 1) / SLOTS;
+  index := (choice - 1) / SLOTS;
   slot := (choice - 1) % SLOTS;
-  if pipe.known[tag] then
-    return pipe.known_ops[tag][slot];
+  if pipe.known[index] then
+    return pipe.known_ops[index][slot];
   end;
   if pipe.port.valid then
-    if pipe.port.tag = tag then
-      return pipe.entry[tag].ops[slot];
+    if pipe.port.tag % TAGS = index then
+      return pipe.entry[index].ops[slot];
     end;
   end;
   return false;
 end;
 
--- The back end may flush a group it holds, or the tag after the youngest
--- sent, which may be the group on the port in this cycle.
+-- The back end flushes a group it holds, the tag after the youngest group
+-- sent (which may be the group on the port in this cycle), or the group that
+-- committed in this cycle or the one before.
 function may_flush(choice : flush_choice) : boolean;
+var
+  tag : tag_t;
+  oldest : tag_t;
 begin
   if choice = 0 then
     return true;
   end;
-  if choice = TAGS + 1 then
-    return LATE_FLUSH & pipe.last_commit_valid;
+  tag := choice - 1;
+  oldest := pipe.next_commit;
+  if pipe.commit_valid then
+    oldest := (oldest + 1) % (2 * TAGS);
   end;
-  return pipe.known[choice - 1] | pipe.next_tag = choice - 1
-         | keeps_port(choice - 1);
+  if distance(oldest, tag) < distance(oldest, pipe.next_tag) then
+    return true;
+  end;
+  if tag = pipe.next_tag then
+    return true;
+  end;
+  if pipe.port.valid then
+    if tag = (pipe.port.tag + 1) % (2 * TAGS) then
+      return true;
+    end;
+  end;
+  if pipe.commit_valid then
+    if tag = pipe.commit_tag then
+      return true;
+    end;
+  end;
+  if pipe.last_commit_valid then
+    if tag = pipe.last_commit then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 procedure cycle(var p : pipe_t; offer : offer_choice; credit : boolean;
@@ -154,37 +171,34 @@ procedure cycle(var p : pipe_t; offer : offer_choice; credit : boolean;
 var
   flushing : boolean;
   flush_tag : tag_t;
-  in_flight : pointer_t;
-  distance : tag_t;
-  next_head : pointer_t;
-  next_tail : pointer_t;
+  oldest : tag_t;
+  in_flight : tag_t;
+  flush_distance : tag_t;
+  next_head : tag_t;
+  next_tail : tag_t;
   next_count : -CREDITS..CREDITS + 2;
-  picked_tag : tag_t;
-  candidate : pointer_t;
+  candidate : tag_t;
   next_commit_valid : boolean;
   first_discarded : tag_t;
   discarding : boolean;
   keep_port : boolean;
   choice : report_choice;
   tag : tag_t;
+  index : index_t;
   slot : slot_t;
   next_crossbar : stage_t;
   next_port : stage_t;
-  t : tag_t;
 begin
   flushing := flush != 0;
-  in_flight := held_count(p.head, p.tail);
   next_head := p.head;
   next_tail := p.tail;
   next_count := p.credit_count;
-  if flush = TAGS + 1 then
-    flush_tag := p.last_commit;
-  elsif flushing then
-    flush_tag := flush - 1;
-  end;
   keep_port := false;
-  if flushing & p.port.valid then
-    keep_port := flush_tag = (p.port.tag + 1) % TAGS & !p.known[flush_tag];
+  if flushing then
+    flush_tag := flush - 1;
+    if p.port.valid then
+      keep_port := !rename_drops(p.port.tag, flush_tag);
+    end;
   end;
   p.last_commit_valid := false;
   undefine p.last_commit;
@@ -192,39 +206,38 @@ begin
   -- commit port
   if p.commit_valid then
     tag := p.commit_tag;
-    assert p.known[tag] "commit of a group the back end does not hold";
+    index := tag % TAGS;
+    assert p.known[index] "commit of a group the back end does not hold";
     assert tag = p.next_commit "commit out of order";
     for s : slot_t do
-      assert p.known_ops[tag][s] -> p.reported[tag][s]
+      assert p.known_ops[index][s] -> p.reported[index][s]
         "commit before every operation was reported";
     end;
-    p.known[tag] := false;
-    undefine p.known_ops[tag];
-    undefine p.reported[tag];
-    p.next_commit := (tag + 1) % TAGS;
+    p.known[index] := false;
+    undefine p.known_ops[index];
+    undefine p.reported[index];
+    p.next_commit := (tag + 1) % (2 * TAGS);
     next_head := (p.head + 1) % (2 * TAGS);
-    if LATE_FLUSH then
-      p.last_commit_valid := true;
-      p.last_commit := tag;
-    end;
+    p.last_commit_valid := true;
+    p.last_commit := tag;
   end;
 
   -- rename port
   if p.port.valid then
     tag := p.port.tag;
+    index := tag % TAGS;
     assert !p.port.stale "discarded group on the rename port after its flush";
     assert tag = p.next_tag "tag out of order on the rename port";
     assert p.rename_owed < CREDITS "more groups at rename than credits";
     p.rename_owed := p.rename_owed + 1;
-    p.entry[tag].accepting := true;
-    -- Rename drops it when the flush names it or an older group.
+    p.entry[index].accepting := true;
     if !flushing | keep_port then
-      p.known[tag] := true;
+      p.known[index] := true;
       for s : slot_t do
-        p.known_ops[tag][s] := p.entry[tag].ops[s];
-        p.reported[tag][s] := false;
+        p.known_ops[index][s] := p.entry[index].ops[s];
+        p.reported[index][s] := false;
       end;
-      p.next_tag := (tag + 1) % TAGS;
+      p.next_tag := (tag + 1) % (2 * TAGS);
     end;
     if FAULT = 3 then
       next_count := next_count - 1;
@@ -240,37 +253,45 @@ begin
     p.rename_owed := p.rename_owed - 1;
   end;
 
-  -- flush range, with a commit in this cycle standing
+  -- Flush range. The oldest group in flight is the one after a commit on the
+  -- port, which stands.
   if flushing then
-    distance := offset(p.head, flush_tag);
-    if in_flight = TAGS | distance <= in_flight then
-      if p.commit_valid & distance = 0 & FAULT != 2 then
-        next_tail := (p.head + 1) % (2 * TAGS);
-      elsif in_flight = TAGS & distance = 0 & FAULT = 4 then
-        next_tail := p.tail;
-      else
-        next_tail := (p.head + distance) % (2 * TAGS);
-      end;
+    if FAULT = 2 then
+      oldest := p.head;
     else
-      next_tail := next_head;
+      oldest := next_head;
+    end;
+    in_flight := distance(oldest, p.tail);
+    flush_distance := distance(oldest, flush_tag);
+    if FAULT = 4 then
+      flush_distance := flush_distance % TAGS;
+    end;
+    if flush_distance >= 1 & flush_distance <= in_flight then
+      next_tail := (oldest + flush_distance) % (2 * TAGS);
+    else
+      next_tail := oldest;
+    end;
+    if p.port.valid then
+      assert keep_port
+             = (distance(oldest, p.port.tag) < distance(oldest, next_tail))
+        "rename and the table disagree on the group on the port";
     end;
 
     -- back end's view: the next group sent gets the first discarded tag
-    if flush = TAGS + 1 then
-      first_discarded := p.next_commit;
-    elsif p.commit_valid & p.commit_tag = flush_tag then
-      first_discarded := (flush_tag + 1) % TAGS;
-    else
+    if distance(p.next_commit, flush_tag)
+       <= distance(p.next_commit, p.next_tag) then
       first_discarded := flush_tag;
+    else
+      first_discarded := p.next_commit;
     end;
-    t := first_discarded;
-    discarding := p.known[t];
+    tag := first_discarded;
+    discarding := tag != p.next_tag;
     while discarding do
-      p.known[t] := false;
-      undefine p.known_ops[t];
-      undefine p.reported[t];
-      t := (t + 1) % TAGS;
-      discarding := t != p.next_tag;
+      p.known[tag % TAGS] := false;
+      undefine p.known_ops[tag % TAGS];
+      undefine p.reported[tag % TAGS];
+      tag := (tag + 1) % (2 * TAGS);
+      discarding := tag != p.next_tag;
     end;
     p.next_tag := first_discarded;
   end;
@@ -282,12 +303,12 @@ begin
   else
     candidate := p.head;
   end;
-  tag := candidate % TAGS;
-  if held(p.head, p.tail, tag) & held(next_head, next_tail, tag) then
-    if p.entry[tag].accepting then
+  index := candidate % TAGS;
+  if held(p.head, p.tail, index) & held(next_head, next_tail, index) then
+    if p.entry[index].accepting then
       next_commit_valid := true;
       for s : slot_t do
-        if p.entry[tag].ops[s] & !p.entry[tag].finished[s] then
+        if p.entry[index].ops[s] & !p.entry[index].finished[s] then
           next_commit_valid := false;
         end;
       end;
@@ -295,7 +316,7 @@ begin
   end;
 
   -- reports of last cycle mark a slot of a group in flight
-  for e : tag_t do
+  for e : index_t do
     for s : slot_t do
       if p.reports_in[e][s] & held(p.head, p.tail, e) then
         if p.entry[e].accepting & p.entry[e].ops[s] then
@@ -314,11 +335,11 @@ begin
       choice := second;
     end;
     if choice != 0 then
-      tag := (choice - 1) / SLOTS;
+      index := (choice - 1) / SLOTS;
       slot := (choice - 1) % SLOTS;
-      p.reports_in[tag][slot] := true;
-      if p.known[tag] then
-        p.reported[tag][slot] := true;
+      p.reports_in[index][slot] := true;
+      if p.known[index] then
+        p.reported[index][slot] := true;
       end;
     end;
   end;
@@ -338,27 +359,28 @@ begin
 
   -- group former
   if offer != 0 & (!flushing | FAULT = 1) then
-    picked_tag := p.tail % TAGS;
+    tag := p.tail;
+    index := tag % TAGS;
     if FAULT != 3 then
       next_count := next_count - 1;
     end;
     if !flushing then
       next_tail := (next_tail + 1) % (2 * TAGS);
     end;
-    p.entry[picked_tag].accepting := false;
+    p.entry[index].accepting := false;
     for s : slot_t do
-      p.entry[picked_tag].ops[s] := s < offer;
-      p.entry[picked_tag].finished[s] := false;
+      p.entry[index].ops[s] := s < offer;
+      p.entry[index].finished[s] := false;
     end;
     next_crossbar.valid := true;
-    next_crossbar.tag := picked_tag;
+    next_crossbar.tag := tag;
     next_crossbar.stale := flushing;
   else
     clear_stage(next_crossbar);
   end;
 
   assert next_count <= CREDITS "credit count above its reset value";
-  assert held_count(next_head, next_tail) <= TAGS "tail behind the head";
+  assert distance(next_head, next_tail) <= TAGS "tail behind the head";
 
   -- registers
   if FAULT = 3 then
@@ -366,7 +388,7 @@ begin
   else
     p.can_send := next_count > 0;
   end;
-  p.can_send := p.can_send & held_count(next_head, next_tail) < TAGS;
+  p.can_send := p.can_send & distance(next_head, next_tail) < TAGS;
   p.credit_count := next_count;
   p.head := next_head;
   p.tail := next_tail;
@@ -374,13 +396,13 @@ begin
   p.port := next_port;
   p.commit_valid := next_commit_valid;
   if next_commit_valid then
-    p.commit_tag := candidate % TAGS;
+    p.commit_tag := candidate;
   else
     undefine p.commit_tag;
   end;
 
   -- idle entries hold nothing
-  for e : tag_t do
+  for e : index_t do
     if !held(p.head, p.tail, e) then
       undefine p.entry[e];
     end;
@@ -391,11 +413,11 @@ procedure renumber(var p : pipe_t);
 var
   rotation : tag_t;
   old : pipe_t;
-  from : tag_t;
+  from : index_t;
 begin
-  rotation := p.head % TAGS;
+  rotation := p.head;
   old := p;
-  for e : tag_t do
+  for e : index_t do
     from := (e + rotation) % TAGS;
     p.entry[e] := old.entry[from];
     p.reports_in[e] := old.reports_in[from];
@@ -404,20 +426,20 @@ begin
     p.reported[e] := old.reported[from];
   end;
   if p.crossbar.valid then
-    p.crossbar.tag := (old.crossbar.tag + TAGS - rotation) % TAGS;
+    p.crossbar.tag := distance(rotation, old.crossbar.tag);
   end;
   if p.port.valid then
-    p.port.tag := (old.port.tag + TAGS - rotation) % TAGS;
+    p.port.tag := distance(rotation, old.port.tag);
   end;
   if p.commit_valid then
-    p.commit_tag := (old.commit_tag + TAGS - rotation) % TAGS;
+    p.commit_tag := distance(rotation, old.commit_tag);
   end;
-  p.next_tag := (old.next_tag + TAGS - rotation) % TAGS;
-  p.next_commit := (old.next_commit + TAGS - rotation) % TAGS;
+  p.next_tag := distance(rotation, old.next_tag);
+  p.next_commit := distance(rotation, old.next_commit);
   if p.last_commit_valid then
-    p.last_commit := (old.last_commit + TAGS - rotation) % TAGS;
+    p.last_commit := distance(rotation, old.last_commit);
   end;
-  p.tail := held_count(old.head, old.tail);
+  p.tail := distance(rotation, old.tail);
   p.head := 0;
 end;
 
@@ -436,7 +458,7 @@ var
   copy : pipe_t;
   report : array [0..1] of report_choice;
   count : 0..2;
-  t : tag_t;
+  index : index_t;
 begin
   copy := p;
   for step : 1..DRAIN_CYCLES do
@@ -446,12 +468,13 @@ begin
     report[0] := 0;
     report[1] := 0;
     count := 0;
-    for i : tag_t do
-      t := (copy.next_commit + i) % TAGS;
-      if copy.known[t] then
+    for i : index_t do
+      index := (copy.next_commit + i) % TAGS;
+      if copy.known[index] then
         for s : slot_t do
-          if count < REPORTS & copy.known_ops[t][s] & !copy.reported[t][s] then
-            report[count] := t * SLOTS + s + 1;
+          if count < REPORTS & copy.known_ops[index][s]
+             & !copy.reported[index][s] then
+            report[count] := index * SLOTS + s + 1;
             count := count + 1;
           end;
         end;
@@ -472,7 +495,7 @@ begin
   pipe.head := 0;
   pipe.tail := 0;
   undefine pipe.entry;
-  for e : tag_t do
+  for e : index_t do
     pipe.known[e] := false;
     for s : slot_t do
       pipe.reports_in[e][s] := false;

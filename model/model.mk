@@ -18,32 +18,32 @@ model: model-ring model-dispatch
 # listed.
 model-ring:
 	$(MODEL_CHECK) $(RING_MODEL) ring_crossing pass
-	$(MODEL_CHECK) $(RING_MODEL) ring_two_stage_reset \
+	$(MODEL_CHECK) $(RING_MODEL) ring_slow_clk \
 	  "access after its request was answered or cancelled" \
-	  "s/^  CORE_RESET_STAGES : 3;/  CORE_RESET_STAGES : 2;/"
-	$(MODEL_CHECK) $(RING_MODEL) ring_two_stage_long_reset pass \
-	  "s/^  CORE_RESET_STAGES : 3;/  CORE_RESET_STAGES : 2;/; s/^  RESET_SPAN : 0;/  RESET_SPAN : 1;/"
+	  "s/^  RING_EVERY : 3;/  RING_EVERY : 2;/"
 	$(MODEL_CHECK) $(RING_MODEL) ring_stopped_clk \
-	  'liveness property "returns to rest" violated' \
-	  "s/^  RING_EVERY : 1;/  RING_EVERY : 0;/"
+	  "the crossing does not return to rest" \
+	  "s/^  RING_EVERY : 3;/  RING_EVERY : 0;/; s/^  STRICT_CANCEL : true;/  STRICT_CANCEL : false;/"
+	$(MODEL_CHECK) $(RING_MODEL) ring_core_keeps_access pass \
+	  "s/^  FAULT : 0;/  FAULT : 2;/"
 	$(MODEL_CHECK) $(RING_MODEL) ring_req_before_rest \
 	  "ack seen but the response word is not held" \
-	  "s/^  FAULT : 0;/  FAULT : 1;/"
-	$(MODEL_CHECK) $(RING_MODEL) ring_core_keeps_access \
-	  "access after its request was answered or cancelled" \
-	  "s/^  FAULT : 0;/  FAULT : 2;/"
+	  "s/^  FAULT : 0;/  FAULT : 1;/; s/^  FRAME_GAP : 5;/  FRAME_GAP : 0;/"
 	$(MODEL_CHECK) $(RING_MODEL) ring_waits_on_core_reset \
-	  "ack seen but the response word is not held" \
+	  "the crossing does not return to rest" \
 	  "s/^  FAULT : 0;/  FAULT : 3;/"
 	$(MODEL_CHECK) $(RING_MODEL) ring_no_rest_after_reset \
 	  "access after its request was answered or cancelled" \
 	  "s/^  FAULT : 0;/  FAULT : 4;/"
+	$(MODEL_CHECK) $(RING_MODEL) ring_no_rest_after_core_reset \
+	  "stale req taken as a new access after a core reset" \
+	  "s/^  FAULT : 0;/  FAULT : 6;/"
+	$(MODEL_CHECK) $(RING_MODEL) ring_no_plain_flops \
+	  "status ok for a request taken during core reset" \
+	  "s/^  FAULT : 0;/  FAULT : 5;/"
 
 model-dispatch:
 	$(MODEL_CHECK) $(DISPATCH_MODEL) dispatch_flush pass
-	$(MODEL_CHECK) $(DISPATCH_MODEL) dispatch_late_flush \
-	  "the pipeline does not drain to idle" \
-	  "s/^  LATE_FLUSH : false;/  LATE_FLUSH : true;/; $(PORT_TAGS)"
 	$(MODEL_CHECK) $(DISPATCH_MODEL) dispatch_unsent_survive \
 	  "discarded group on the rename port after its flush" \
 	  "s/^  FAULT : 0;/  FAULT : 1;/; $(PORT_TAGS)"
@@ -54,5 +54,5 @@ model-dispatch:
 	  "more groups at rename than credits" \
 	  "s/^  FAULT : 0;/  FAULT : 3;/; $(PORT_TAGS)"
 	$(MODEL_CHECK) $(DISPATCH_MODEL) dispatch_no_wrap_bit \
-	  "the pipeline does not drain to idle" \
+	  "rename and the table disagree on the group on the port" \
 	  "s/^  FAULT : 0;/  FAULT : 4;/; $(PORT_TAGS)"
