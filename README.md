@@ -75,6 +75,10 @@ the macros' typical-only views is an estimate.
   interface forbids. The former's `fits[7]` mutant acts only in cycles whose pick
   is not used. Each was run against the unchanged netlist in the four-state
   simulator, and every port matched at every edge.
+- The ring crossing's reset rules hold with at least three `clk` edges in each
+  `ring_clk` period (the crossing model, `doc/protocol_models.rst`), and
+  functional mode has nine. Scan capture, with both clocks at 100 MHz and direct
+  resets, is covered only by the testbench.
 - The RTL changed after the freeze for review cases R20 to R22
   (`doc/design_review.rst`). A formal proof that the new flush compare equals
   the old one did not finish, and the testbench stands for it.
