@@ -27,16 +27,21 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan with a core of 190.08 x 119.88 um (3,520 sites by 444 rows), 2.16 um
+# Floorplan with a core of 178.20 x 111.78 um (3,300 sites by 414 rows), 2.16 um
 # inside the die on every side
-export DIE_AREA = 0 0 194.40 124.20
-export CORE_AREA = 2.16 2.16 192.24 122.04
+export DIE_AREA = 0 0 182.52 116.10
+export CORE_AREA = 2.16 2.16 180.36 113.94
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/floorplan.tcl
 export PDN_TCL = flow/scripts/pdn.tcl
 export POST_PDN_TCL = flow/scripts/pins.tcl
 
 # Placement
+# The cells take a third of the rows outside the macros and their halos. At
+# the platform's target density of 0.6 the placer packed them into hot spots
+# at the mouths of the pin channels, where global routing overflowed, so we
+# spread them further.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 
 # Clock tree. flow/scripts/cts.tcl prepares the register tree and takes the

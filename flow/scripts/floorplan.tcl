@@ -1,4 +1,5 @@
-# Floorplan: macro groups against the side edges, halos and keep-outs
+# Floorplan: microcode store in the north-west, buffer row along the north edge,
+# completion table in the south-east corner, and halos
 
 set block [ord::get_db_block]
 
@@ -7,17 +8,11 @@ proc um {value} {
 }
 
 # Outline
-# The macro stacks below are sized for a core of 190.08 x 119.88 um.
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_bottom [um [$core yMin]]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
-if {abs($core_width - 190.08) > 0.06 || abs($core_height - 119.88) > 0.28} {
-  error "floorplan: core is $core_width x $core_height um, planned 190.08 x 119.88 um"
-}
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
 
 # Macros by master and instance name, ordered by index
 proc find_macro_group {master pattern} {
@@ -41,17 +36,19 @@ if {[llength $ibuf] != 8 || [llength $ucode] != 4 || [llength $gct] != 4} {
     [llength $gct] completion table macros, expected 8, 4 and 4"
 }
 
-set regfile_width 8.36
-set regfile_height 28.0
-set ram_width 16.72
-set ram_height 42.0
+set regfile [[lindex $ibuf 0 1] getMaster]
+set ram [[lindex $ucode 0 1] getMaster]
+set regfile_width [um [$regfile getWidth]]
+set regfile_height [um [$regfile getHeight]]
+set ram_width [um [$ram getWidth]]
+set ram_height [um [$ram getHeight]]
 
-# Each mirrored pair faces its pins across one channel. Stacked pairs, and
-# the stacks below the buffer groups, are kept apart by strips narrower than
-# two halos, so they hold no rows and serve as routing channels only.
+# Each mirrored pair faces its pins across one channel. Pairs side by side or
+# stacked are kept apart by strips narrower than two halos, so they hold no
+# rows and serve as routing channels only.
 set pin_channel 10.08
 set pair_gap 2.16
-set group_gap 4.0
+set halo 2.0
 
 # Macro rows sit on the M4 track pitch, so that every pin lands on a track.
 proc snap_down {y} {
@@ -65,44 +62,49 @@ proc place {entry x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Instruction buffer, slots 0-3 in the north-west corner
-set buffer_bottom [snap_down [expr {$core_top - $regfile_height}]]
-set x $core_left
-foreach {index orient} {0 MY 1 R0 2 MY 3 R0} {
-  place [lindex $ibuf $index] $x $buffer_bottom $orient
-  set x [expr {$x + $regfile_width + ($orient eq "MY" ? $pin_channel : 0)}]
-}
-
-# Instruction buffer, slots 4-7 in the north-east corner
-set x [expr {$core_right - $regfile_width}]
-foreach {index orient} {7 R0 6 MY 5 R0 4 MY} {
-  place [lindex $ibuf $index] $x $buffer_bottom $orient
-  set x [expr {$x - $regfile_width - ($orient eq "R0" ? $pin_channel : 0)}]
-}
-
-# Microcode store, two pairs against the west edge under the buffer
-set right_column [expr {$core_left + $ram_width + $pin_channel}]
-set y [snap_down [expr {$buffer_bottom - $group_gap - $ram_height}]]
+# Microcode store, two pairs against the west edge from the north edge down
+set microcode_width [expr {2 * $ram_width + $pin_channel}]
+set microcode_right [expr {$core_left + $microcode_width}]
+set y [snap_down [expr {$core_top - $ram_height}]]
 foreach {first second} {2 3 0 1} {
   place [lindex $ucode $first] $core_left $y MY
-  place [lindex $ucode $second] $right_column $y R0
+  place [lindex $ucode $second] [expr {$core_left + $ram_width + $pin_channel}] $y R0
   set y [snap_down [expr {$y - $pair_gap - $ram_height}]]
 }
+if {$y + $ram_height + $pair_gap < $core_bottom + 20.0} {
+  error "floorplan: the microcode store leaves less than 20 um of rows under it"
+}
 
-# Completion table, two pairs against the east edge under the buffer
-set left_column [expr {$core_right - 2 * $regfile_width - $pin_channel}]
-set edge_column [expr {$core_right - $regfile_width}]
-set y [snap_down [expr {$buffer_bottom - $group_gap - $regfile_height}]]
-foreach {first second} {2 3 0 1} {
-  place [lindex $gct $first] $left_column $y MY
-  place [lindex $gct $second] $edge_column $y R0
-  set y [snap_down [expr {$y - $pair_gap - $regfile_height}]]
+# Instruction buffer, one row of four pairs along the north edge, slot 0 at
+# the west end and slot 7 against the east edge
+set pair_width [expr {2 * $regfile_width + $pin_channel}]
+set buffer_left [expr {$core_right - 4 * $pair_width - 3 * $pair_gap}]
+if {$buffer_left - $microcode_right < 2 * $halo + 8.0} {
+  error "floorplan: [format %.2f [expr {$buffer_left - $microcode_right}]] um between the microcode\
+    store and the buffer row, which needs 12 um"
+}
+set buffer_bottom [snap_down [expr {$core_top - $regfile_height}]]
+set x $buffer_left
+foreach {first second} {0 1 2 3 4 5 6 7} {
+  place [lindex $ibuf $first] $x $buffer_bottom MY
+  place [lindex $ibuf $second] [expr {$x + $regfile_width + $pin_channel}] $buffer_bottom R0
+  set x [expr {$x + $pair_width + $pair_gap}]
+}
+
+# Completion table, one row of two pairs in the south-east corner, over a
+# strip that lets its pin channels out to the west
+set edge_strip 4.0
+set x [expr {$core_right - 2 * $pair_width - $pair_gap}]
+set y [snap_down [expr {$core_bottom + $edge_strip}]]
+foreach {first second} {0 1 2 3} {
+  place [lindex $gct $first] $x $y MY
+  place [lindex $gct $second] [expr {$x + $regfile_width + $pin_channel}] $y R0
+  set x [expr {$x + $pair_width + $pair_gap}]
 }
 
 # Halos
 # No cell comes within 2 um of a macro. Tapcell cuts the rows there too, with
 # MACRO_ROWS_HALO_X and _Y at the same width.
-set halo 2.0
 proc box_um {inst} {
   set box [$inst getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -113,11 +115,11 @@ foreach entry [concat $ibuf $ucode $gct] {
     [expr {min($x1 + $halo, $core_right)}] [expr {min($y1 + $halo, $core_top)}]]
 }
 
-# Keep-outs
-# The strips between the buffer groups and the stacks below them are the
-# pin channels' way out on M2 to M4. The halos leave them without rows except
-# at the mouths of the pin channels, so we cut those rows too, before tapcell,
-# and no cell or tap can stand there.
+# Keep-out
+# The strip under the completion table is the way out of the bottom of its
+# pin channels on M2 to M4. The halos leave it without rows except at the
+# mouths of the channels and west of the table, so we cut those rows too,
+# before tapcell, and no cell or tap can stand there.
 proc keep_out {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -150,8 +152,5 @@ proc keep_out {x0 y0 x1 y1} {
     }
   }
 }
-lassign [box_um [lindex $ibuf 0 1]] - buffer_bottom
-lassign [box_um [lindex $ucode 3 1]] - - microcode_right microcode_top
-lassign [box_um [lindex $gct 2 1]] completion_left - - completion_top
-keep_out $core_left $microcode_top $microcode_right $buffer_bottom
-keep_out $completion_left $completion_top $core_right $buffer_bottom
+lassign [box_um [lindex $gct 0 1]] completion_left completion_bottom
+keep_out [expr {$completion_left - $halo}] $core_bottom $core_right $completion_bottom

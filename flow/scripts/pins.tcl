@@ -174,6 +174,7 @@ proc place_edge {edge layers from to patterns} {
   if {[llength $slots] < $count} {
     error "pins: $count ports need more than the [llength $slots] free tracks of the $edge edge"
   }
+  puts "pins: $count ports on the $edge edge over [llength $slots] free tracks"
 
   set die [$block getDieArea]
   for {set index 0} {$index < $count} {incr index} {
@@ -222,22 +223,22 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set west_buffer [macro_extent {ibuf\D*[0-3]\D}]
-set east_buffer [macro_extent {ibuf\D*[4-7]\D}]
 set microcode [macro_extent {ucode}]
+set completion [macro_extent {gct}]
 
-# Fetch between the buffer groups
-place_edge north {M5 M7} [expr {[lindex $west_buffer 2] + 2.0}] [expr {[lindex $east_buffer 0] - 2.0}] {
+# Fetch over the buffer row, from the microcode store to the east end
+place_edge north {M5 M7} [expr {[lindex $microcode 2] + 2.0}] [expr {$core_right - 2.0}] {
   fetch_valid fetch_ready fetch_addr* fetch_slot_valid* fetch_instr* fetch_predecode*
 }
 
-# Rename along the south edge east of the microcode store
-place_edge south {M5 M7} [expr {[lindex $microcode 2] + 2.0}] [expr {$core_right - 12.0}] {
+# Rename along the south edge, from the west corner to the completion table
+place_edge south {M5 M7} [expr {$core_left + 12.0}] [expr {[lindex $completion 0] - 2.0}] {
   rename_valid rename_tag* rename_slot_valid* rename_op* rename_credit
 }
 
 # Finish and flush from the south end of the east edge, then commit. Over the
-# macros only M6 is free, so the inputs take the open rows under them.
+# macros only M6 is free, so most pins take M4 between the completion table
+# and the buffer row.
 place_edge east {M4 M6} [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}] {
   finish_valid* finish_tag* finish_slot* flush_valid flush_tag* commit_valid commit_tag* commit_record*
 }
