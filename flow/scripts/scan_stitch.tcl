@@ -167,9 +167,24 @@ foreach entry $chains {
     incr position
   }
 
-  # scan_out is tied low in the RTL; the chain's last QN takes over the tie's load
+  # scan_out is tied low in the RTL; the chain's last QN takes over the tie's
+  # load. The port buffers were put in before the chains existed, and a tied
+  # port gets none, so such a port gets its buffer here, beside the pin.
+  set flavour [lindex [split [[[lindex $flops 0 2] getMaster] getName] _] end]
   set tied [tied_input $scan_out]
   $tied disconnect
+  if {$tied eq $scan_out} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] \
+      "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$scan_out getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {[$pin yMin]}]
+    $buffer setPlacementStatus PLACED
+    set tied [$buffer findITerm A]
+  }
   $tied connect $previous
 
   # Each chain gets its own scan_en branch, driven from the chain's centre
@@ -179,7 +194,6 @@ foreach entry $chains {
     set x [expr {$x + [lindex $flop 0]}]
     set y [expr {$y + [lindex $flop 1]}]
   }
-  set flavour [lindex [split [[[lindex $flops 0 2] getMaster] getName] _] end]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] "scan_en_buffer_$index"]
   set branch [odb::dbNet_create $block "scan_en_branch_$index"]
   [$buffer findITerm A] connect $scan_en
