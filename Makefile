@@ -241,7 +241,7 @@ views: $(MACRO_VIEWS)
 # The sign-off command, then the project's own checks of what it does not
 # measure. Every step runs, and any failure fails the target.
 OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check-clocks check-scan \
-	check-idle-power
+	check-idle-power check-vt
 
 signoff: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \

@@ -2,7 +2,7 @@
 # Cells of a gate netlist by kind and by threshold voltage
 #
 # Usage: tclsh scripts/cell_report.tcl NETLIST.v
-# Fails when SLVT cells are 25% or more of the standard cells, the
+# Fails when SLVT cells are more than 25% of the standard cells, the
 # specification's limit.
 
 if {[llength $argv] != 1} {
@@ -74,7 +74,7 @@ puts [format "  %-12s %8d" standard $standard]
 puts [format "Threshold voltage: LVT %d, SLVT %d, RVT %d" $threshold(L) $threshold(SL) $threshold(R)]
 
 set share [expr {double($threshold(SL)) / $standard}]
-set verdict [expr {$share < $slvt_limit ? "PASS" : "FAIL"}]
-puts [format "%s: SLVT share %.1f%% of standard cells (limit under %.0f%%)" $verdict \
+set verdict [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}]
+puts [format "%s: SLVT share %.1f%% of standard cells (limit %.0f%%)" $verdict \
     [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

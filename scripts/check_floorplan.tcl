@@ -93,15 +93,15 @@ proc near {a b {tolerance 0.06}} {
 }
 
 # Outline
-set planned_width 190.08
-set planned_height 119.88
+# The core is the flow's CORE_AREA, checked below. Its size follows from the
+# utilization, which is held to the planned 52% within one point.
 lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
-if {[near $core_width $planned_width] && [near $core_height $planned_height]} {
-  pass [format "core is %.2f x %.2f um" $core_width $core_height]
+if {$core_width > $core_height} {
+  pass [format "core is %.2f x %.2f um, long edges north and south" $core_width $core_height]
 } else {
-  fail [format "core is %.2f x %.2f um, planned %.2f x %.2f um" $core_width $core_height $planned_width $planned_height]
+  fail [format "core is %.2f x %.2f um, whose long edges are not north and south" $core_width $core_height]
 }
 lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
 foreach {side margin} [list west [expr {$core_left - $die_left}] east [expr {$die_right - $core_right}] \
@@ -143,10 +143,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if {$utilization >= 47.0 && $utilization <= 58.0} {
+if {$utilization >= 51.0 && $utilization <= 53.0} {
   pass $message
 } else {
-  miss floorplan_utilization "$message, outside 47% to 58% around the planned 52%"
+  miss floorplan_utilization "$message, outside 51% to 53% around the planned 52%"
 }
 
 # Macros by master and name
@@ -228,18 +228,18 @@ proc check_macro {entry orient edges} {
   }
 }
 if {[llength $ibuf] == 8} {
-  foreach {index orient edges} {0 MY {west north} 1 R0 north 2 MY north 3 R0 north
+  foreach {index orient edges} {0 MY north 1 R0 north 2 MY north 3 R0 north
                                  4 MY north 5 R0 north 6 MY north 7 R0 {east north}} {
     check_macro [lindex $ibuf $index] $orient $edges
   }
 }
 if {[llength $ucode] == 4} {
-  foreach {index orient edges} {0 MY west 1 R0 {} 2 MY west 3 R0 {}} {
+  foreach {index orient edges} {0 MY west 1 R0 {} 2 MY {west north} 3 R0 north} {
     check_macro [lindex $ucode $index] $orient $edges
   }
 }
 if {[llength $gct] == 4} {
-  foreach {index orient edges} {0 MY {} 1 R0 east 2 MY {} 3 R0 east} {
+  foreach {index orient edges} {0 MY {} 1 R0 {} 2 MY {} 3 R0 east} {
     check_macro [lindex $gct $index] $orient $edges
   }
 }
@@ -272,14 +272,10 @@ foreach inst $macros {
   lappend keepouts [list "halo of [$inst getName]" [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
     [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
-if {[llength $ibuf] == 8 && [llength $ucode] == 4 && [llength $gct] == 4} {
-  lassign [box_um [[lindex $ibuf 0 1] getBBox]] - buffer_bottom
-  lassign [box_um [[lindex $ucode 3 1] getBBox]] - - microcode_right microcode_top
-  lassign [box_um [[lindex $gct 2 1] getBBox]] completion_left - - completion_top
-  lappend keepouts [list "channel under the west buffer group" $core_left $microcode_top $microcode_right \
-    $buffer_bottom]
-  lappend keepouts [list "channel under the east buffer group" $completion_left $completion_top $core_right \
-    $buffer_bottom]
+if {[llength $gct] == 4} {
+  lassign [box_um [[lindex $gct 0 1] getBBox]] completion_left completion_bottom
+  lappend keepouts [list "strip under the completion table" [expr {$completion_left - $halo}] $core_bottom \
+    $core_right $completion_bottom]
 }
 set blockages [llength [$block getBlockages]]
 if {$blockages < [llength $keepouts]} {

@@ -114,4 +114,9 @@ check-reset-paths: $(RESET_NETLIST)
 check-layers: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $<
 
-.PHONY: check-scan check-idle-power check-clocks check-routing check-layers check-reset-paths
+# Threshold voltage mix of the final netlist, with the repair and tree cells
+check-vt: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	tclsh scripts/cell_report.tcl $< | tee $(CHECKS_DIR)/vt.txt
+
+.PHONY: check-vt check-scan check-idle-power check-clocks check-routing check-layers check-reset-paths
