@@ -1,80 +1,102 @@
 Banting-disp floorplan
 ======================
 
-Banting-disp is laid out flat in a core of 190.08 x 119.88 um, with the long
+Banting-disp is laid out flat in a core of 178.20 x 111.78 um, with the long
 edges north and south and the die 2.16 um larger on every side. The sixteen
-SRAM macros stand in four groups against the east and west edges, where the
-supply enters, and the logic fills the middle. Fetch comes in on the north edge
-between the two instruction buffer groups, and groups leave for rename on the
-south edge. The back end's ports are on the east edge, and the ring, clock,
-reset and scan pins on the west edge. The sizes below are derived from the
-macros and the kit's grids. The area and IR budgets behind them are in *Banting-disp
-specification* (Floorplan and power grid, IR drop budget).
+SRAM macros follow the data flow. The instruction buffer stands in one row
+along the north edge, under the fetch pins. The microcode store fills the
+north-west corner beside it, with the ring pins on the west edge, and the
+completion table stands in one row in the south-east corner, beside the
+finish, flush and commit pins on the east edge. The decode lanes, the group former and the
+crossbar fill the middle, and groups leave for rename on the south edge. The
+area and IR budgets behind these sizes are in *Banting-disp specification*
+(Floorplan and power grid, IR drop budget).
 
 Outline
 -------
 
-The height is set by the west side, which stacks two microcode macros, one
-buffer macro and the gaps between them:
+The core is sized for a starting utilization of 52%, taken on the synthesized
+netlist at the floorplan with the scan flops swapped in. At 4521962 and after,
+``make floorplan-check`` reads 4,741 um2 of standard cells (taps and fill left
+out), and the macros take 5,618 um2:
 
-   42.0 + 2.16 + 42.0 + 4.0 + 28.0 = 118.16 um
+   12 x 8.36 x 28.0 + 4 x 16.72 x 42.0 = 2,809 + 2,809 = 5,618 um2
 
-We round up to whole rows of 0.27 um and take 444 rows, 119.88 um, which leaves
-about 1.7 um under the microcode store. The width is 3,520 sites of 0.054 um,
-190.08 um, for an aspect ratio of 1.59. The core is 22,787 um2, so the planned
-6,200 um2 of cells and 5,618 um2 of macros give 51.9% utilization.
+   (4,741 + 5,618) / 0.52 = 19,921 um2 of core
+
+A 1.6:1 rectangle of that area is 178.5 x 111.6 um. The height is rounded up
+to whole rows of 0.27 um, 414 rows or 111.78 um, and the width then follows
+from the area, 178.2 um, which is exactly 3,300 sites of 0.054 um. The core is
+19,919 um2, so the utilization is 52.0% and the aspect ratio 1.59.
 
 The die margin of 2.16 um (eight rows) holds the supply ring, whose two 0.544 um
 straps and 0.096 um gap start 0.3 um outside the core and end 1.48 um out. The
-outer 0.68 um is left to the signal pins, which are 0.2 um deep. In the flow
-settings this is ``DIE_AREA = 0 0 194.40 124.20`` and
-``CORE_AREA = 2.16 2.16 192.24 122.04``.
+outer 0.68 um is left to the signal pins, which are 0.2 um deep. The die is
+182.52 x 116.10 um, 21,190 um2 at an aspect ratio of 1.57. In the flow
+settings this is ``DIE_AREA = 0 0 182.52 116.10`` and
+``CORE_AREA = 2.16 2.16 180.36 113.94``.
 
 Macros
 ------
 
 Every macro has its pins on its west edge on M4. We pair them: the left macro
 of a pair is mirrored (MY), so that its pins face east, and the two pin edges
-face each other across a 10.08 um channel (210 M5 tracks). A buffer macro has
-208 signal pins on 25.7 um of edge, so one buffer channel takes 416 pins. The
-registers that drive and capture the macro pins sit in the channels.
+face each other across a 10.08 um channel (210 M5 tracks). A buffer or
+completion table macro has 208 signal pins on 25.7 um of edge, so one such
+channel takes 416 pins. A microcode macro has 139, so its channel takes 278.
+The registers that drive and capture the macro pins sit in the channels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 28 28
+   :widths: 22 30 48
 
    * - Group
-     - Macros
-     - Arrangement
-     - Place
-   * - Buffer, west
-     - ``gen_ibuf_ram[0..3]``
-     - one row: 0 MY, 1 R0, 2 MY, 3 R0
-     - against the north and west edges, 53.6 x 28 um
-   * - Buffer, east
-     - ``gen_ibuf_ram[4..7]``
-     - one row: 4 MY, 5 R0, 6 MY, 7 R0
-     - against the north and east edges, 53.6 x 28 um
-   * - Microcode
-     - ``gen_ucode_ram[0..3]``
-     - pairs 0/1 (lower) and 2/3 (upper), MY left
-     - against the west edge, 4 um under the buffer, 43.52 x 86.16 um
+     - Macros and orientation
+     - Place (lower-left corners in die coordinates, um)
+   * - Microcode store
+     - ``gen_ucode_ram[2]`` MY, ``[3]`` R0 (upper pair); ``[0]`` MY, ``[1]`` R0
+       (lower pair)
+     - against the north and west edges: x 2.16 and 28.96, y 71.904 and
+       27.744; 43.52 x 86.16 um in all
+   * - Instruction buffer
+     - ``gen_ibuf_ram[0]`` to ``[7]``, even ones MY, odd ones R0, in four pairs
+       from west to east
+     - against the north edge, y 85.92: x 66.68, 85.12, 95.64, 114.08, 124.6,
+       143.04, 153.56 and 172.0; 113.68 x 28 um in all, ending at the east edge
    * - Completion table
-     - ``gen_gct_ram[0..3]``
-     - pairs 0/1 (lower) and 2/3 (upper), MY left
-     - against the east edge, 4 um under the buffer, 26.8 x 58.19 um
+     - ``gen_gct_ram[0]`` to ``[3]``, even ones MY, odd ones R0, in two pairs
+       from west to east
+     - against the east edge, 4 um over the south edge, y 6.144: x 124.6,
+       143.04, 153.56 and 172.0; 55.76 x 28 um in all
 
 Slot i of the buffer is macro ``gen_ibuf_ram[i]``, so the slots run 0 to 7 from
-west to east, in the same order as the fetch pins. A stack's upper pair starts
-4 um under its buffer group and the lower pair 2.16 um under that. Every macro
-row is moved down to the M4 track pitch of 0.048 um, so that its pins land on
+west to east, in the same order as the fetch pins above them. Pairs side by
+side, and stacked pairs, are 2.16 um apart. Every macro row
+is moved down to the M4 track pitch of 0.048 um, so that its pins land on
 tracks, and ``place_macro`` puts the mirrored copies on track in x.
-``flow/scripts/floorplan.tcl`` finds the macros by master and name, and it stops
-if the core is not the one above.
+``flow/scripts/floorplan.tcl`` finds the macros by master and name, takes
+their sizes from the library and the core from the flow, and places the
+groups from the core's edges. It stops if the microcode store would leave less
+than 20 um of rows under it, or if less than 12 um would remain between the
+microcode store and the buffer row.
 
-Between the two buffer groups, 82.9 um of the north edge is left for the 394
-fetch pins and the input register. The rest of the core, 17,169 um2 before
-halos, is left to the logic, which fills it to 36% at the planned cell area.
+The buffer row ends at the east edge, so the microcode store and the buffer
+row are 21.0 um apart. That gap holds the fetch input register's control and
+address bits, whose pins come first from the west on the north edge. Under the
+microcode store 25.6 um of rows are left for the ring station, the reset
+synchronizers and the clock entry. Between the completion table and the
+buffer row, 51.8 um of the east edge face open rows, where the finish, flush
+and commit registers sit.
+
+The completion table first stood as two stacked pairs on the east edge under
+the buffer row, as in the earlier outline. Its record data then crossed the
+mirrored macros on M6, the only horizontal layer above them, both ways (write
+data from the middle, commit data to the east pins), and global routing
+overflowed on 25 gcell edges over those macros. As one row in the corner, both
+pairs open their channels upward onto rows, and the overflow fell to 8 (run
+records under *Outline closure*).
+The rest of the core, 14,301 um2 before halos, holds the 4,741 um2 of cells at
+33% before repair.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -82,12 +104,13 @@ Halos and keep-outs
 Each macro has a hard placement blockage 2 um wide around it, and tapcell cuts
 the rows with the same halo (``MACRO_ROWS_HALO_X`` and ``_Y`` of 2). A smaller
 row halo would leave end caps under the blockages, and detailed placement
-stops on them. The 2.16 um gaps between stacked pairs and the 4 um strips
-between each buffer group and the stack under it are narrower than two halos,
-so they have no rows. The strips are the routing exits of the pin channels on
-M2 to M4. Only at the mouths of the pin channels would rows reach into them,
-so the floorplan script cuts those rows as well, before tapcell, and puts a
-hard blockage over each strip.
+stops on them. The 2.16 um strips between neighbouring pairs are narrower than
+two halos, so they have no rows, and serve as routing channels only. The 4 um
+strip between the completion table and the south edge lets the bottom of its
+pin channels out to the west on M2 to M4. The halos leave it without rows
+except at the mouths of the channels and west of the table, so the floorplan
+script cuts those rows as well, from 2 um west of the table to the east edge,
+before tapcell, and puts a hard blockage over the strip.
 
 The pin channels keep 6.08 um of rows between their halos. Those rows are
 short, but each one gets a tap cell as its end cap at both ends, so no cell
@@ -98,36 +121,57 @@ Pins
 
 ``flow/scripts/pins.tcl`` runs after the power grid is built, so that it can
 keep the pins off the supply straps. A track is free when it clears every strap
-by the spacing that the strap's width asks for (72 nm on M4 to M7). The script
-spreads each interface evenly over the free tracks of its span, in bit order
-from the west or south end of the edge, with a free track between neighbours on
-a layer. On the east and west edges the pins use M4 where no macro stands
-against the edge and M6 between the M6 straps. On the north and south edges
-they use M5 and M7.
+by the spacing that the strap's width asks for (72 nm on M4 to M7). On the
+east and west edges a track on M4 is not free where a macro stands against the
+edge, since the macros block M1 to M4. The script spreads each interface evenly
+over the free tracks of its span, in bit order from the west or south end of
+the edge, with a free track between neighbours on a layer. On the east and west
+edges the pins use M4 and M6, and on the north and south edges M5 and M7. The
+macros block only M1 to M4, so the fetch pins on M5 and M7 come down over the
+buffer row to the input register under it and beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 52 36
+   :widths: 10 44 24 11 11
 
    * - Edge
      - Ports, in order
      - Span
+     - Pins
+     - Free slots
    * - North
      - ``fetch_valid``, ``fetch_ready``, ``fetch_addr``, ``fetch_slot_valid``,
        ``fetch_instr``, ``fetch_predecode``
-     - between the buffer groups, 2 um clear of each
+     - from 2 um east of the microcode store to 2 um short of the east edge
+       (130.7 um)
+     - 394
+     - 1,919
    * - South
      - ``rename_valid``, ``rename_tag``, ``rename_slot_valid``, ``rename_op``,
        ``rename_credit``
-     - from 2 um east of the microcode store to 12 um short of the east edge
+     - from 12 um east of the west corner to 2 um short of the completion
+       table (108.4 um)
+     - 514
+     - 1,598
    * - East
      - ``finish_valid``, ``finish_tag``, ``finish_slot``, ``flush_valid``,
        ``flush_tag``, ``commit_valid``, ``commit_tag``, ``commit_record``
-     - the whole edge, inputs at the south end
+     - the whole edge, inputs at the south end (109.8 um)
+     - 352
+     - 961
    * - West
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_*``,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - the whole edge
+     - the whole edge (109.8 um)
+     - 77
+     - 679
+
+The free slots are the tracks that the script may use on that span, every
+other track of each layer, as its log reports them. On the east edge the
+completion table and the east end of the buffer row stand against 56 um of the
+edge, so M4 is free on the 51.8 um between them and in the 4 um strip, and
+the pins over the macros take M6 between its straps. The rename pins stop short
+of the completion table, so that no output wire has to climb over it.
 
 The supply pins are the ring's two M7 sides, one VDD and one VSS strap on each
 of the east and west edges. The straps inside the core are not pins.
@@ -135,53 +179,69 @@ of the east and west edges. The straps inside the core are not pins.
 Power grid
 ----------
 
-``flow/scripts/pdn.tcl`` builds one core grid and a macro grid.
+``flow/scripts/pdn.tcl`` builds one core grid and a macro grid. M1 to M7 carry
+both the grid and the signals, so each layer's share is set by what it must
+carry and what the signals need from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 18 32
+   :widths: 12 12 12 12 26 26
 
    * - Layer
      - Width (um)
      - Pitch (um)
      - Share per net
-     - Use
+     - Grid use
+     - Left for signals
    * - M1, M2
      - 0.018
      - 0.54
      - rails
      - on every row boundary
+     - the cells' own wiring, and M2 between rails
    * - M5
      - 0.12
      - 2.7
      - 4.4%
-     - over cells and macros, onto the macros' M4 supply pins
+     - over cells and macros, onto the macros' M4 supply pins, and down to
+       the rails
+     - 91%, the vertical layer over the macros and for the north and south
+       pins
    * - M6
-     - 0.544
-     - 2.176
+     - 1.088
+     - 4.352
      - 25%
-     - carries the current across from the edges
+     - carries the current across from the east and west edges
+     - half of the layer, in 1.088 um gaps, the only horizontal layer over the
+       macros
    * - M7
      - 0.544
      - 5.44
      - 10%
-     - ties the M6 straps together
+     - ties the M6 straps together and spreads the macros' load
+     - 80%, vertical
    * - M6/M7 ring
      - 0.544
      -
      -
      - outside the core, with the supply pins on its M7 sides
+     - none
 
-The M6 share is the d = 0.25 per net of the IR budget, a 0.544 um strap of
-each net in every 2.176 um. Between two straps of one pitch, about
-0.94 um (14 tracks) stays free for signals, half of M6 everywhere, which is
-what the east-edge pins and the crossbar use. M5 has a VDD and VSS pair every
-2.7 um, so the narrowest macro (8.36 um) gets three pairs across its M4 supply
-pins, and no cell is more than 1.35 um along its rail from a pair. The M7
-ties are asked for every 5.44 um, VDD and VSS alternating, and pdngen snaps
-them to the M7 tracks at 5.504 um. The vias
-between M6 and M7 are given a cut pitch of 0.34 by 0.08 um, because pdngen
-otherwise packs the V6 cuts 34 nm apart and the rule asks for 45 nm.
+The M6 share is the d = 0.25 per net of the IR budget. Every milliampere
+crosses M6 from an edge, so that share cannot fall. We draw it as a 1.088 um
+strap of each net in every 4.352 um, with a 1.088 um gap between a VDD and a
+VSS strap. The first plan had 0.544 um straps every 2.176 um, the same share,
+but every strap edge costs the spacing that a wide strap asks for, so half as
+many edges leaves more tracks free. In global routing the M6 capacity rose
+from 136,399 to 176,132 (track by gcell edges, runs r7 and r9 under *Outline
+closure*), which matters most over the macros, where M6 is the only horizontal
+layer above their M4 obstructions. M5 has a VDD and VSS pair every 2.7 um, so
+the narrowest macro (8.36 um) gets three pairs across its M4 supply pins, and
+no cell is more than 1.35 um along its rail from a pair. The M7 ties are asked
+for every 5.44 um, VDD and VSS alternating, and pdngen snaps them to the M7
+tracks at 5.504 um. The vias between M6 and M7 are given a cut pitch of 0.34
+by 0.08 um, because pdngen otherwise packs the V6 cuts 34 nm apart and the
+rule asks for 45 nm.
 
 The first IR run is ``scripts/ir_first.tcl``. It feeds each net only at its
 supply pins, counts each macro as a fixed load at its place and reads the drop

@@ -143,7 +143,7 @@ Units
      - ``DECODE_LANES``, field widths and types
      - none
 
-The logic comes to about 47,500 cells. Layout adds about 6,000 to 8,000 more,
+The plan estimated about 47,500 cells for the logic, and layout about 6,000 to 8,000 more,
 counted bottom-up: about 1,300 port buffers, tie cells for constant macro pins
 (one per macro bus where the flow allows, else about 900), 0 to 3,300 hold cells
 at the SRAM inputs (see `Memories`_), the clock tree and repair. The count by stage
@@ -517,8 +517,11 @@ Floorplan and power grid
 ------------------------
 
 The layout is described in *Banting-disp floorplan*. In short, the core is
-190 x 120 um with the long edges north and south. It comes from about 6,200 um2 of
-cells (50,000 cells at about 0.124 um2 each, an estimate) and 5,618 um2 of macros:
+178.2 x 111.8 um with the long edges north and south, and the die is
+182.5 x 116.1 um. The plan first estimated 6,200 um2 of cells (50,000 cells at
+about 0.124 um2 each) and a core of 190 x 120 um. The synthesized netlist came to
+4,741 um2 of cells at the floorplan (with the scan flops, commit 4521962), and the
+outline was fixed at RTL freeze from that figure and the 5,618 um2 of macros:
 
 .. list-table::
    :header-rows: 1
@@ -541,21 +544,21 @@ cells (50,000 cells at about 0.124 um2 each, an estimate) and 5,618 um2 of macro
      -
      - 5,618
 
-At 52% utilization, 11,818 um2 of cells and macros need 22,730 um2 of core. A
-1.6:1 rectangle of that area is 190.7 x 119.2 um, which we round to 190 x 120
-(22,800 um2, 51.8%). Utilization is standard-cell plus macro area over core area,
-on the synthesized netlist at the floorplan.
+At 52% utilization, 10,359 um2 of cells and macros need 19,921 um2 of core. A
+1.6:1 rectangle of that area is 178.5 x 111.6 um. Rounded to whole rows and
+sites it is 178.20 x 111.78 um (19,919 um2, 52.0%). Utilization is standard-cell
+plus macro area over core area, on the synthesized netlist at the floorplan.
 
-The buffer SRAMs sit in the north-west and north-east corners (slots 0 to 3 west,
-4 to 7 east), each group as two mirrored pairs whose pins face a shared channel,
-with the fetch pins and input register between the groups. The microcode macros
-stand as two mirrored pairs against the west edge below the west buffer group
-(about 86 um tall, leaving a 4 um channel in the 120 um core), with the ring
-station beside them. The GCT macros are two mirrored pairs against the east edge
-below the east buffer group, beside the finish, flush and commit registers. The
-rows, rotator and lanes fill the center, the group former and rule-bit copy sit at
-its middle, and the crossbar and output register are at the south center under the
-rename pins. The macros hug the side edges because the supply enters there.
+The macros follow the data flow. The eight buffer SRAMs stand in one row along
+the north edge, slot 0 to slot 7 from west to east, as four mirrored pairs whose
+pins face a shared channel, under the fetch pins. The microcode macros stand as
+two mirrored pairs in the north-west corner, west of the buffer row, with the
+ring station and the clock and reset entry in the rows under them. The GCT
+macros stand as one row of two pairs in the south-east corner, beside the
+finish, flush and commit pins on the east edge. The lanes and rows fill the
+middle under the buffer row, the group former and rule-bit copy sit at its
+centre, and the crossbar and output register are at the south under the rename
+pins.
 
 Signals and the grid share M1 to M7. M1 and M2 carry the rails. M5 straps at a
 pitch of 10 um or less run over the cells and over the macros to reach their M4
@@ -575,38 +578,23 @@ spread evenly and fed from both sides, the drop at the center is
 
    V = I x R x W / (8 x H x d)
 
-where W = 190 um is the distance between the feeds, H = 120 um the height, R the
-M6 sheet resistance and d the share of the M6 tracks that one net takes. R is
+where W = 178.2 um is the distance between the feeds, H = 111.8 um the height, R
+the M6 sheet resistance and d the share of the M6 tracks that one net takes. R is
 0.38 ohm/sq, from the kit's M6 wire resistance of 11.9 ohm/um at 32 nm width. A
 load I at a distance a from its edge adds I x r x a / 2 at the center, with
-r = R / (d x H) per um. The cells draw about 30 mA (an estimate, to be replaced by
-the sustained workload's power). The four macro groups reach up to 38 um in from
-their edges, and their current is centred 16 to 28 um in.
+r = R / (d x H) per um. The cells drew about 14 mW, or 20 mA, at the sustained
+workload in the last sign-off run on the earlier outline (run third_full_pass).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - M6 share per net
-     - Cells, 30 mA
-     - Macros, 51 mA
-     - Center, lateral
-   * - d = 0.16
-     - 14 mV
-     - 8 to 14 mV
-     - 22 to 28 mV (over)
-   * - d = 0.25
-     - 9 mV
-     - 5 to 9 mV
-     - 14 to 18 mV
-
-The drop from M6 down to the rails adds under 2 mV with M5 at a 10 um pitch. We
-therefore start with d = 0.25 for each net, half of M6 for the grid, which leaves
-1 to 5 mV of the 21 mV. M4 straps over the cell rows are added only if the
-first IR run asks for them, and the M6 straps leave the crossbar and port channels
-the tracks they need. The first IR run is done on the first placed floorplan, with
-the macros as current sources at their places and cell power from the sustained
-workload. These figures are estimates until that run.
+With d = 0.25, r is 0.0136 ohm/um and the cells give 6.2 mV at the center. The
+microcode store (17 mA) is centred about 22 um from the west edge and adds
+2.6 mV, and the completion table (11 mA) about 28 um from the east edge adds
+2.2 mV. The buffer row is the largest term, since its middle macros stand 50 to
+87 um from the nearer edge. Its eight macros (2.9 mA each) add 8.0 mV, for
+about 19 mV in all, of the 21 mV limit. The sum is an upper bound, since the
+microcode and completion table terms peak nearer their own edges. The drop from M6 down to
+the rails adds under 2 mV with M5 at a 2.7 um pitch. M6 keeps d = 0.25 for each
+net, half of the layer. These figures are estimates, and the sign-off figures
+are in *Banting-disp floorplan* (IR drop).
 
 Sizes and margins
 -----------------
