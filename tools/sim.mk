@@ -4,6 +4,7 @@
 #   make bench-poppy       every run of design.json in Poppy
 #   make bench-lanes       workload, rules and random at DECODE_LANES 6, 7 and 8
 #   make bench-xcheck      four-state run from all X through reset
+#   make lane-count        workload and cracked code at 6, 7 and 8 lanes, as a table
 #   make bench-all         all four
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -97,6 +98,31 @@ bench-lanes: $(TB_DIR)/files.f
 	done; \
 	[ $$failed -eq 0 ]
 
+# Lane count against group fill, one Poppy run of one thread for each lane
+# count, test and seed, three at a time. The 8-lane runs use the design's own
+# bench top.
+LANE_COUNT_DIR := $(TB_DIR)/lane_count
+LANE_COUNT_SEEDS := 1 2 3
+LANE_COUNT_LOGS := $(foreach lanes,6 7 8,$(foreach test,workload cracked,$(foreach seed,$(LANE_COUNT_SEEDS),\
+	$(LANE_COUNT_DIR)/$(lanes).$(test).$(seed).log)))
+
+lane_count_word = $(word $(1),$(subst ., ,$(basename $(notdir $@))))
+lane_count_bench = $(if $(filter 8,$(1)),-f $(TB_DIR)/files.f --top banting_disp_tb,\
+	-f $(TB_DIR)/lanes/files.f --top banting_disp_lanes_tb -GLANES=$(1))
+
+$(LANE_COUNT_DIR)/%.log:
+	@$(POPPY) sim $(call lane_count_bench,$(call lane_count_word,1)) --threads 1 --build-threads 1 \
+		--cache $(LANE_COUNT_DIR)/cache.$* --seed $(call lane_count_word,3) +test=$(call lane_count_word,2) \
+		+seed=$(call lane_count_word,3) +period_ns=$(TB_PERIOD_NS) > $@.run 2>&1 || true
+	@scripts/bench_verdict.sh $@.run $* && mv $@.run $@
+
+lane-count: $(TB_DIR)/files.f
+	@rm -rf $(LANE_COUNT_DIR) && mkdir -p $(LANE_COUNT_DIR) $(TB_DIR)/lanes
+	@{ cat $(TB_DIR)/rtl.f; printf '%s\n' $(filter-out tb/banting_disp_tb.sv,$(TB_FILES)) tb/banting_disp_lanes_tb.sv; } \
+		> $(TB_DIR)/lanes/files.f
+	@$(MAKE) --no-print-directory -k -j 3 $(LANE_COUNT_LOGS) | sort
+	@python3 scripts/lane_table.py $(LANE_COUNT_DIR) $(LANE_COUNT_SEEDS)
+
 # Four-state run in Poppy
 bench-xcheck: $(TB_DIR)/files.f
 	@mkdir -p $(TB_DIR)/xcheck
@@ -106,5 +132,5 @@ bench-xcheck: $(TB_DIR)/files.f
 
 bench-all: bench-verilator bench-poppy bench-lanes bench-xcheck
 
-.PHONY: bench-verilator bench-poppy bench-lanes bench-xcheck bench-all FORCE
+.PHONY: bench-verilator bench-poppy bench-lanes bench-xcheck bench-all lane-count FORCE
 FORCE:
