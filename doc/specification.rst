@@ -767,6 +767,52 @@ On these estimates 7 lanes comes nearest. Every part of the design works at 6, 7
 and 8 lanes. The count is reported by stage (synthesis, floorplan, tree, hold
 repair, route) against the table in `Units`_.
 
+The logic came out far below the estimate, so 8 lanes is nearest 50,000, and it
+also keeps throughput on code with taken branches. The table gives operations
+and groups per 1,000 cycles from ``make lane-count`` at commit 19692c0, over the
+windows of seeds 1, 2 and 3 together. It covers the sustained workload
+(``+test=workload``, 4,000 cycles) and cracked code (``+test=cracked``, 20,000
+cycles), in which half of the instructions are load or store with update and
+each taken branch leaves invalid slots up to the next fetch group's target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Lanes
+     - Workload operations
+     - Workload groups
+     - Cracked operations
+     - Cracked groups
+     - Cracked operations per group
+   * - 8
+     - 5,000
+     - 1,000
+     - 3,811
+     - 946
+     - 4.03
+   * - 7
+     - 5,000
+     - 1,000
+     - 3,749
+     - 928
+     - 4.04
+   * - 6
+     - 5,000
+     - 1,000
+     - 3,633
+     - 904
+     - 4.02
+
+The workload sends a full group every cycle at every count, cracked
+instructions included, because a run without invalid slots never needs more
+than five candidates. On the cracked code 6 lanes send 4.7% fewer operations
+than 8 and 7 lanes 1.6% fewer. The groups hold about 4 operations at every
+count, because the rules keep a cracked pair whole and count its second
+operation as fixed-point, so fewer lanes cost whole groups rather than fill.
+The runs and what they leave out are recorded in *Decode lane count and
+throughput*.
+
 Crossbar width
 --------------
 

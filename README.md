@@ -53,8 +53,11 @@ and the own checks ran on that layout.
 
 Cell count: 28,954 cells after synthesis and about 35,300 placed after routing
 with `DECODE_LANES` = 8, the upper end of the accepted 6 to 8 and the value
-nearest the planned 50,000 (`runs/cell_count.rst`). Every figure that rests on
-the macros' typical-only views is an estimate.
+nearest the planned 50,000 (`runs/cell_count.rst`). Fewer lanes would also cost
+throughput on cracked code with taken branches, 4.7% of the operations at 6
+lanes and 1.6% at 7 (`make lane-count`, specification section "Cells and decode
+lanes"). Every figure that rests on the macros' typical-only views is an
+estimate.
 
 ## Open items
 
@@ -97,6 +100,7 @@ versions and which one runs each step.
 | `make signoff` | The whole sign-off run on the final layout, then the project's own checks |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, netlist, SPEF, SDC, the abstract in the team's pin order, slow and fast timing models, and the technology derivation script |
 | `make sim` | The testbench in Verilator and in the simulator |
+| `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
 | `make check-scan check-idle-power check-clocks check-routing check-layers` | The project's own checks of the final layout |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
