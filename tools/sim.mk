@@ -4,8 +4,8 @@
 #   make bench-poppy       every run of design.json in Poppy
 #   make bench-lanes       workload, rules and random at DECODE_LANES 6, 7 and 8
 #   make bench-xcheck      four-state run from all X through reset
-#   make lane-count        workload and cracked code at 6, 7 and 8 lanes, as a table
 #   make bench-all         all four
+#   make lane-count        workload and cracked code at 6, 7 and 8 lanes, as a table
 
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
