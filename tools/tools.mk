@@ -44,3 +44,16 @@ eqcheck: equivalence
 # The testbench in the simulator, by the name the Makefile uses
 .PHONY: bench-simulator
 bench-simulator: bench-poppy
+
+# Cells of each unit, from a synthesis that keeps the hierarchy and builds for
+# area without constraints. It only counts; the build's netlist is flat.
+BY_UNIT_DIR = $(SYNTH_DIR)/by_unit
+
+.PHONY: cells-by-unit
+cells-by-unit: tech
+	rm -rf $(BY_UNIT_DIR) && mkdir -p $(BY_UNIT_DIR)
+	$(GATESYN) --top banting_disp $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)') --threads $(NUM_CORES) \
+		--hierarchical --same-polarity -o $(BY_UNIT_DIR)/banting_disp.v $(RTL_FILES) \
+		> $(BY_UNIT_DIR)/synth.log 2>&1 || { tail -5 $(BY_UNIT_DIR)/synth.log; exit 1; }
+	python3 scripts/cells_by_unit.py $(BY_UNIT_DIR)/banting_disp.v | tee $(BY_UNIT_DIR)/cells.txt
