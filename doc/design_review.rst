@@ -1,10 +1,12 @@
 Banting-disp design review
 ==========================
 
-Before any design work, the plan was reviewed by engineers who had no part in it
-and had only the requirements and the plan. They worked concrete cases through it
-step by step and recomputed its budgets. Each finding below came with a failing
-case, and each was fixed in the plan, which is now *Banting-disp specification*.
+Before any design work, the plan was reviewed in separate review passes, each
+of which had no part in writing it and was given only the requirements and the
+plan. No person reviewed it. Each pass worked concrete cases through the plan
+step by step and recomputed its budgets, and reported only faults that it could
+show. Each finding below came with a failing case, and each was fixed in the
+plan, which is now *Banting-disp specification*.
 The port-level outcome of each fix is stated in *Banting-disp interface*.
 
 .. list-table::

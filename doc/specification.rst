@@ -9,14 +9,14 @@ store with update are cracked into two operations. Load and store multiple and t
 string instructions are expanded by a microcode sequencer, whose store is patched
 over the register ring. A group completion table (GCT) tracks the 64 groups in
 flight, takes eight finish reports per cycle, commits one group per cycle in order
-and handles flushes. The block is about 50,000 placed cells and 16 SRAM macros on
-ASAP7 with M8 and M9 removed. It runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C,
+and handles flushes. The block is about 36,000 placed cells (planned at 50,000)
+and 16 SRAM macros on ASAP7 with M8 and M9 removed. It runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C,
 and is laid out flat as one level named ``banting_disp``.
 
 What the ports and ring registers show is specified in *Banting-disp interface*.
 This document describes how the block does it, and derives its main sizes and
 margins. Figures that rest on the macros' typical-only Liberty views are marked as
-estimates. No figure here comes from a run yet.
+estimates. Figures measured since the plan name the run that made them.
 
 Pipeline
 --------
@@ -143,11 +143,12 @@ Units
      - ``DECODE_LANES``, field widths and types
      - none
 
-The plan estimated about 47,500 cells for the logic, and layout about 6,000 to 8,000 more,
-counted bottom-up: about 1,300 port buffers, tie cells for constant macro pins
+The plan estimated about 47,500 cells for the logic, and layout about 6,000 to
+8,000 more, counted bottom-up: about 1,300 port buffers, tie cells for constant macro pins
 (one per macro bus where the flow allows, else about 900), 0 to 3,300 hold cells
 at the SRAM inputs (see `Memories`_), the clock tree and repair. The count by stage
-is reported against this table (see `Cells and decode lanes`_).
+is reported against this table (see `Cells and decode lanes`_), where the
+measured figures are.
 
 Memories
 --------
@@ -754,6 +755,16 @@ Each lane is about 3,125 cells.
 On these estimates 7 lanes comes nearest. Every part of the design works at 6, 7
 and 8 lanes. The count is reported by stage (synthesis, floorplan, tree, hold
 repair, route) against the table in `Units`_.
+
+Measured at 8 lanes, the logic is 28,954 cells after synthesis (``make synth``,
+commit 4521962 and after) and about 35,300 placed after routing on the earlier
+outline (run third_full_pass; the run record *Cell count by stage* has the
+count by stage). The estimate was high mainly in the decode lanes. They were
+sized as full decoders at 3,125 cells each, but the predecode bits already give
+the class and the cracking marks, and most operation fields are bit selects of
+the instruction word, so a lane synthesizes to about 614 cells (4,914 for eight
+in ``make cells-by-unit``, a synthesis that keeps the hierarchy and builds for
+area only to count).
 
 The logic came out far below the estimate, so 8 lanes is nearest 50,000, and it
 also keeps throughput on code with taken branches. The table gives operations
