@@ -228,13 +228,13 @@ proc check_macro {entry orient edges} {
   }
 }
 if {[llength $ibuf] == 8} {
-  foreach {index orient edges} {0 MY north 1 R0 north 2 MY north 3 R0 north
+  foreach {index orient edges} {0 MY {west north} 1 R0 north 2 MY north 3 R0 north
                                  4 MY north 5 R0 north 6 MY north 7 R0 {east north}} {
     check_macro [lindex $ibuf $index] $orient $edges
   }
 }
 if {[llength $ucode] == 4} {
-  foreach {index orient edges} {0 MY west 1 R0 {} 2 MY {west north} 3 R0 north} {
+  foreach {index orient edges} {0 MY west 1 R0 {} 2 MY {} 3 R0 {}} {
     check_macro [lindex $ucode $index] $orient $edges
   }
 }

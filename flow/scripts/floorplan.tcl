@@ -1,5 +1,5 @@
-# Floorplan: microcode store in the north-west, buffer row along the north edge,
-# completion table in the south-east corner, and halos
+# Floorplan: buffer pairs in the north corners, microcode store on the west
+# edge, completion table in the south-east corner, halos and a keep-out
 
 set block [ord::get_db_block]
 
@@ -62,33 +62,31 @@ proc place {entry x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Microcode store, two pairs against the west edge from the north edge down
-set microcode_width [expr {2 * $ram_width + $pin_channel}]
-set microcode_right [expr {$core_left + $microcode_width}]
-set y [snap_down [expr {$core_top - $ram_height}]]
-foreach {first second} {2 3 0 1} {
-  place [lindex $ucode $first] $core_left $y MY
-  place [lindex $ucode $second] [expr {$core_left + $ram_width + $pin_channel}] $y R0
-  set y [snap_down [expr {$y - $pair_gap - $ram_height}]]
-}
-if {$y + $ram_height + $pair_gap < $core_bottom + 20.0} {
-  error "floorplan: the microcode store leaves less than 20 um of rows under it"
-}
-
-# Instruction buffer, one row of four pairs along the north edge, slot 0 at
-# the west end and slot 7 against the east edge
+# Instruction buffer, two pairs in each of the north corners, slots 0 to 3 in
+# the west and 4 to 7 in the east, so that no buffer macro stands far from the
+# east and west edges where the supply enters
 set pair_width [expr {2 * $regfile_width + $pin_channel}]
-set buffer_left [expr {$core_right - 4 * $pair_width - 3 * $pair_gap}]
-if {$buffer_left - $microcode_right < 2 * $halo + 8.0} {
-  error "floorplan: [format %.2f [expr {$buffer_left - $microcode_right}]] um between the microcode\
-    store and the buffer row, which needs 12 um"
-}
 set buffer_bottom [snap_down [expr {$core_top - $regfile_height}]]
-set x $buffer_left
-foreach {first second} {0 1 2 3 4 5 6 7} {
+foreach {first second x} [list 0 1 $core_left \
+                             2 3 [expr {$core_left + $pair_width + $pair_gap}] \
+                             4 5 [expr {$core_right - 2 * $pair_width - $pair_gap}] \
+                             6 7 [expr {$core_right - $pair_width}]] {
   place [lindex $ibuf $first] $x $buffer_bottom MY
   place [lindex $ibuf $second] [expr {$x + $regfile_width + $pin_channel}] $buffer_bottom R0
-  set x [expr {$x + $pair_width + $pair_gap}]
+}
+
+# Microcode store, one row of two pairs against the west edge under the west
+# buffer group. The 10 um between them hold rows, so that the pin channels of
+# both can drain into them.
+set microcode_gap 10.0
+set ram_pair [expr {2 * $ram_width + $pin_channel}]
+set microcode_bottom [snap_down [expr {$buffer_bottom - $microcode_gap - $ram_height}]]
+foreach {first second x} [list 0 1 $core_left 2 3 [expr {$core_left + $ram_pair + $pair_gap}]] {
+  place [lindex $ucode $first] $x $microcode_bottom MY
+  place [lindex $ucode $second] [expr {$x + $ram_width + $pin_channel}] $microcode_bottom R0
+}
+if {$microcode_bottom - $core_bottom < 2 * $halo + 20.0} {
+  error "floorplan: less than 24 um of rows under the microcode store"
 }
 
 # Completion table, one row of two pairs in the south-east corner, over a

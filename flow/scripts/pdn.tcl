@@ -20,9 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5 \
   -extend_to_core_ring -snap_to_grid
 
-# M6 takes a quarter of the layer for each net. Wide straps lose fewer signal
-# tracks to the spacing at their edges than narrow ones of the same share.
-add_pdn_stripe -grid core -layer M6 -width 1.088 -spacing 1.088 -pitch 4.352 -offset 0.5 \
+# M6 at 0.544 um every 2.176 um takes a quarter of the layer for each net
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 0.5 \
   -extend_to_core_ring -snap_to_grid
 
 # M7 ties

@@ -225,26 +225,49 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set microcode [macro_extent {ucode}]
 set completion [macro_extent {gct}]
+set buffer [macro_extent {ibuf}]
 
-# Fetch over the buffer row, from the microcode store to the east end
-place_edge north {M5 M7} [expr {[lindex $microcode 2] + 2.0}] [expr {$core_right - 2.0}] {
-  fetch_valid fetch_ready fetch_addr* fetch_slot_valid* fetch_instr* fetch_predecode*
+# Fetch along the whole north edge, slot by slot from west to east, with each
+# slot's instruction and predecode bits together above its buffer macro, and
+# the group's own bits between the two buffer groups
+proc slot_ports {slot} {
+  set ports {}
+  for {set bit [expr {32 * $slot}]} {$bit < 32 * ($slot + 1)} {incr bit} {
+    lappend ports "fetch_instr\\\[$bit\\\]"
+  }
+  for {set bit [expr {8 * $slot}]} {$bit < 8 * ($slot + 1)} {incr bit} {
+    lappend ports "fetch_predecode\\\[$bit\\\]"
+  }
+  return $ports
 }
+set fetch_ports {}
+foreach slot {0 1 2 3} {
+  lappend fetch_ports {*}[slot_ports $slot]
+}
+lappend fetch_ports fetch_valid fetch_ready fetch_addr* fetch_slot_valid*
+foreach slot {4 5 6 7} {
+  lappend fetch_ports {*}[slot_ports $slot]
+}
+place_edge north {M5 M7} [expr {$core_left + 2.0}] [expr {$core_right - 2.0}] $fetch_ports
 
-# Rename along the south edge, from the west corner to the completion table
-place_edge south {M5 M7} [expr {$core_left + 12.0}] [expr {[lindex $completion 0] - 2.0}] {
+# Rename along the south edge, from the middle of the microcode store to the
+# completion table, so that the output register stands clear of the rows
+# under the store's west pair, which hold the ring station
+set microcode_middle [expr {([lindex $microcode 0] + [lindex $microcode 2]) / 2}]
+place_edge south {M5 M7} $microcode_middle [expr {[lindex $completion 0] - 2.0}] {
   rename_valid rename_tag* rename_slot_valid* rename_op* rename_credit
 }
 
-# Finish and flush from the south end of the east edge, then commit. Over the
-# macros only M6 is free, so most pins take M4 between the completion table
-# and the buffer row.
-place_edge east {M4 M6} [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}] {
+# Finish and flush from the south end of the east edge, then commit, all
+# between the completion table and the buffer row. Over the macros only M6
+# would be free, and it is the one horizontal layer that crosses them.
+place_edge east {M4 M6} [expr {[lindex $completion 3] + 2.0}] [expr {[lindex $buffer 1] - 2.0}] {
   finish_valid* finish_tag* finish_slot* flush_valid flush_tag* commit_valid commit_tag* commit_record*
 }
 
-# Clocks, resets, ring and scan beside the microcode store
-place_edge west {M4 M6} [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}] {
+# Clocks, resets, ring and scan under the microcode store, beside the ring
+# station
+place_edge west {M4 M6} [expr {$core_bottom + 1.0}] [expr {[lindex $microcode 1] - 2.0}] {
   clk ring_clk rst_n ring_rst_n ring_in_valid ring_in_data* ring_station_id* ring_out_valid
   ring_out_data* scan_en scan_mode scan_in* scan_out*
 }
