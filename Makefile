@@ -202,28 +202,111 @@ picture: $(RESULTS)/6_final.gds
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 
-# Hand-off views of the routed block
+# Hand-off views of the routed block, all in one folder. Sign-off's IR
+# reports are taken from the folder that make signoff writes.
 HANDOFF_DIR := build/handoff
+HANDOFF_SIGNOFF ?= $(CI_DIR)/signoff
+HANDOFF_RUN = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+HANDOFF_CHECKS := check-handoff-layers check-abstract-pins check-abstract-layers check-model-pins check-handoff-sdc
+LIBS_slow = $(SLOW_LIBS)
+LIBS_fast = $(FAST_LIBS)
 
-define timing_model
-VIEW=timing ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	SDC_FILE=constraints/timing_model.sdc LIBS='$(2)' CORNER=$(1) OUT=$(HANDOFF_DIR)/banting_disp_$(1).lib \
-	$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/timing_$(1).log 2>&1
+# One session of the layout tool for a view of one mode and corner
+# $(1) view (model or constraints), $(2) mode, $(3) corner, $(4) SDC, $(5) output
+define handoff_session
+@echo "$(1) of $(2) at $(3): $(5)"
+@VIEW=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) OUT=$(5) LIBS='$(LIBS_$(3))' RUN=$(HANDOFF_RUN) \
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/banting_disp_$(3).spef \
+	REPORT=$(HANDOFF_DIR)/reports/timing_$(2)_$(3).rpt \
+	$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -5 $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }
 endef
 
 handoff: $(RESULTS)/6_final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(CELL_DIR)/models.f
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/models $(HANDOFF_DIR)/cells
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/banting_disp.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/banting_disp.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/banting_disp.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/banting_disp.sdc scripts/derive_tech.tcl $(HANDOFF_DIR)/
-	VIEW=abstract ODB_FILE=$(RESULTS)/6_final.odb OUT=$(HANDOFF_DIR)/abstract.lef \
-		$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
-	tclsh scripts/lef_pin_order.tcl rtl/banting_disp.sv $(HANDOFF_DIR)/abstract.lef $(HANDOFF_DIR)/banting_disp.lef
-	rm $(HANDOFF_DIR)/abstract.lef
-	$(call timing_model,slow,$(SLOW_LIBS))
-	$(call timing_model,fast,$(FAST_LIBS))
-	ls -l $(HANDOFF_DIR)
+	cp $(RESULTS)/scan_chains.tsv $(HANDOFF_DIR)/
+	cp models/*.sv $(HANDOFF_DIR)/models/
+	cp $$(cat $(CELL_DIR)/models.f) $(HANDOFF_DIR)/cells/
+	{ echo '// banting_disp netlist for simulation, with the cell and macro models (run $(HANDOFF_RUN))'; \
+		for file in $(HANDOFF_DIR)/cells/*.v $(HANDOFF_DIR)/models/*.sv; do echo $${file#$(HANDOFF_DIR)/}; done; \
+		echo banting_disp.v; } > $(HANDOFF_DIR)/banting_disp_sim.f
+	cp scripts/derive_tech.tcl $(HANDOFF_DIR)/
+	for corner in slow fast; do cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/banting_disp_$$corner.spef; done
+	VIEW=abstract ODB_FILE=$(RESULTS)/6_final.odb OUT=$(HANDOFF_DIR)/logs/abstract.lef \
+		$(LAYOUT_SHELL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1
+	tclsh scripts/lef_pin_order.tcl rtl/banting_disp.sv $(HANDOFF_DIR)/logs/abstract.lef $(HANDOFF_DIR)/banting_disp.lef
+	rm $(HANDOFF_DIR)/logs/abstract.lef
+	$(call handoff_session,model,func,slow,constraints/timing_model.sdc,$(HANDOFF_DIR)/banting_disp_func_slow.lib)
+	$(call handoff_session,model,func,fast,constraints/timing_model.sdc,$(HANDOFF_DIR)/banting_disp_func_fast.lib)
+	$(call handoff_session,model,shift,slow,constraints/timing_model.sdc,$(HANDOFF_DIR)/banting_disp_shift_slow.lib)
+	$(call handoff_session,model,shift,fast,constraints/timing_model.sdc,$(HANDOFF_DIR)/banting_disp_shift_fast.lib)
+	$(call handoff_session,constraints,func,slow,constraints/func.sdc,$(HANDOFF_DIR)/banting_disp_func_slow.sdc)
+	$(call handoff_session,constraints,func,fast,constraints/func.sdc,$(HANDOFF_DIR)/banting_disp_func_fast.sdc)
+	$(call handoff_session,constraints,shift,slow,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_slow.sdc)
+	$(call handoff_session,constraints,shift,fast,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_fast.sdc)
+	python3 scripts/handoff_ir.py report $(HANDOFF_SIGNOFF) $(HANDOFF_DIR)/reports
+	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' -printf '%P\t%s\n' | sort > contents.tsv
+	@echo "hand-off views of $(HANDOFF_RUN) in $(HANDOFF_DIR):"; grep -v '^cells/' $(HANDOFF_DIR)/contents.tsv
+	status=0; \
+	for check in $(HANDOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
+# Own checks of the hand-off views
+check-handoff-layers:
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_DIR)/banting_disp.gds
+
+check-abstract-pins:
+	python3 scripts/check_abstract.py pins $(HANDOFF_DIR)/banting_disp.lef $(RESULTS)/6_final.def rtl/banting_disp.sv
+
+check-abstract-layers:
+	python3 scripts/check_abstract.py layers $(HANDOFF_DIR)/banting_disp.lef $(KIT_TECH_LEF)
+
+check-model-pins:
+	python3 scripts/check_liberty_pins.py $(HANDOFF_DIR)/banting_disp.v banting_disp $(wildcard $(HANDOFF_DIR)/*.lib)
+
+# Each hand-off constraint file in plain OpenSTA, one session a file, side
+# by side since each takes one core
+check-handoff-sdc:
+	pids=; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			libs='$(LIBS_slow)'; [ $$corner = fast ] && libs='$(LIBS_fast)'; \
+			LIBS="$$libs" NETLIST=$(HANDOFF_DIR)/banting_disp.v SPEF_FILE=$(HANDOFF_DIR)/banting_disp_$$corner.spef \
+				SDC_FILE=$(HANDOFF_DIR)/banting_disp_$${mode}_$$corner.sdc \
+				sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$${mode}_$$corner.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(call sdc_verdict,$(HANDOFF_DIR)/banting_disp_$${mode}_$$corner.sdc,$(HANDOFF_DIR)/logs/sdc_$${mode}_$$corner.log) \
+				|| status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# A hand-off SDC passes when it names no helper and reads without a warning
+# or an error, and the timer then reports both sides
+# $(1) SDC, $(2) log of check_handoff_sdc.tcl
+define sdc_verdict
+awk -v sdc=$(1) 'FNR == 1 { file++ } \
+	file == 1 && !/^#/ && /source|signoff|mean_arrival|mean_clock_arrival|reference_pin/ { print "FAIL: " sdc ": " $$0; bad = 1 } \
+	file == 2 && /^== constraints begin/ { reading = 1; next } \
+	file == 2 && /^== constraints end/ { reading = 0; read = 1; next } \
+	file == 2 && reading && tolower($$0) ~ /warning|error/ { print "FAIL: " sdc ": " $$0; bad = 1 } \
+	file == 2 && /^worst slack (max|min)/ { print sdc ": " $$0; sides++ } \
+	file == 2 && /^PASS/ { passed = 1 } \
+	END { if (!(read && passed && sides == 2)) print "FAIL: " sdc " was not read through"; \
+		exit !(read && passed && sides == 2 && !bad) }' $(1) $(2)
+endef
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/banting_disp.toml
@@ -291,4 +374,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff picture
+.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff picture \
+	$(HANDOFF_CHECKS)

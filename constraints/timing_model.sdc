@@ -1,4 +1,5 @@
-# Functional mode for the hand-off timing model. The model is written without
-# the inputs' driving cell, which it would otherwise count into every arc.
+# One mode for the hand-off timing model, named by the environment's MODE
+# (func or shift). The model is written without the inputs' driving cell,
+# which it would otherwise count into every arc.
 set timing_model_view 1
-source constraints/func.sdc
+source constraints/$::env(MODE).sdc
