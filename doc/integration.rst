@@ -1,15 +1,120 @@
 Banting-disp integration notes
 ==============================
 
-Banting-disp is placed once in each of the chip's 32 cores, between fetch on its
-north side, rename on its south side and the back end on its east side, with the
-register ring on its west side. It is a flat hard block of 190 x 120 um on ASAP7
-with M8 and M9 removed, clocked by ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns.
-These notes give what the chip needs to place, connect and time it. The behaviour
+Banting-disp is placed once in each of the chip's 32 cores as a flat hard block.
+Fetch is on its north edge, rename on its south edge, the back end (finish,
+flush and commit) on its east edge, and the register ring, clocks, resets and
+scan on its west edge. It is built on ASAP7 with M8 and M9 removed, uses M1 to
+M7, and is clocked by ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns. These notes
+give what the chip needs to place, supply, time and test the block. The behaviour
 at every port is specified in *Banting-disp interface*.
 
-Ports
------
+Every figure below names the run that made it. Run handoff is the layout that
+``make`` builds from commit 50e0ff1, with its views written by ``make handoff``
+(run record *Hand-off views*). The floorplan is still changing, so the outline,
+pin positions, insertion delays, slacks and IR figures will change with it, and
+the hand-off views are the reference for all of them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``banting_disp.gds``
+     - Final layout merged with the kit's cell layouts. The kit has no layout for
+       its fakeram and fakeregfile macros, so they stay empty cells of their
+       names, to be replaced by the memory compiler's layouts
+   * - ``banting_disp.lef``
+     - Abstract: outline, pins in the team's pin order, supply pins, and
+       obstructions over the whole block on M1 to M7
+   * - ``banting_disp.v``
+     - Netlist after layout, with the scan chains and without tap and fill cells
+   * - ``banting_disp_sim.f``
+     - File list for simulating that netlist: the kit's cell models renamed for
+       the L and SL cells (``cells/``), our macro models (``models/``) and the
+       netlist
+   * - ``banting_disp_func_slow.lib``, ``_func_fast.lib``, ``_shift_slow.lib``,
+       ``_shift_fast.lib``
+     - Timing models of the block, one for each mode and corner
+   * - ``banting_disp_slow.spef``, ``banting_disp_fast.spef``
+     - Extracted parasitics of the routed block
+   * - ``banting_disp_func_slow.sdc`` and the three others of each mode and corner
+     - The block's constraints with every budget given as a plain number
+   * - ``scan_chains.tsv``
+     - Every scan flop with its chain, position and clock
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - Setup and hold of each mode and corner, with the worst endpoints of each
+       path group and the worst path in full
+   * - ``reports/ir_VDD.rpt``, ``reports/ir_VSS.rpt``
+     - Static IR drop of each rail, from sign-off, with the worst drop and its
+       place
+   * - ``derive_tech.tcl``
+     - The script that derives the M1 to M7 technology from the installed kit
+       (``tclsh derive_tech.tcl KIT_DIR OUT_DIR``)
+   * - ``contents.tsv``
+     - Every file with its size
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Corner
+     - Cells
+     - Used for
+   * - slow
+     - SS, 0.63 V, 100 C
+     - Setup, and the slow timing model
+   * - fast
+     - FF, 0.77 V, 0 C
+     - Hold, and the fast timing model
+   * - typical
+     - TT, 0.7 V, 25 C
+     - Power and IR drop (sign-off's default)
+
+The macros have only a typical Liberty view. The constraints derate their delays
+by 10% instead of 5%, and every figure of a path through a macro is an estimate.
+
+The kit's extraction rules hold one model, so the slow and the fast SPEF are the
+same file. Sign-off extracts again in OpenROAD with the same rules and the kit's
+via resistances, which gives equal files for its three corners too. On run handoff its nets carried a median 16% less
+capacitance and 2% more resistance than the hand-off SPEF, and its worst setup
+and hold slacks were within 1 ps of the hand-off reports.
+
+Each timing model was written in a session that held only its corner, because
+with several corners loaded the fast model takes the slow clock-to-output
+delays and hides hold misses at the top. The models are written without the
+inputs' driving cell, which the timer would otherwise count into every arc. The
+shift models differ from the functional ones in both clock periods (10 ns) and in
+``scan_en`` and ``scan_mode`` held at 1, which opens every clock gate and takes
+the reset pins straight to the flops. ``scan_en`` and ``scan_mode`` have no arc
+in either model, since each mode holds them constant, and the resets have setup
+arcs only, because their removal is left to the synchronizers.
+
+The project's constraints count every port budget from the mean clock arrival
+at the block's registers, through a helper of the sign-off installation that
+picks a register near the mean as reference pin. The hand-off constraints carry
+plain numbers instead. Each input delay is the budget plus the registers' mean
+late arrival (setup) or mean early arrival (hold), and each output delay is the
+budget less the mean early arrival (setup) or the mean late arrival (hold), as
+the timer takes a reference pin's latency. The arrivals differ by corner, so
+there is a file for each mode and corner. They read in plain OpenSTA with the
+netlist and SPEF above, in ps and fF. Because the mean stands in for one
+register's latency, their worst slacks in func differ from the reports by up to
+2 ps. In shift, plain OpenSTA drops the data-pin checks of scan flops whose
+``SE`` is held at 1, which the layout tool and sign-off keep, so it reads more
+hold slack there (run record *Hand-off views*).
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +187,7 @@ Ports
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
      - in
      - 4
-     - none
+     - 40% of ``clk`` for the resets
    * - Scan
      - west
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
@@ -102,58 +207,158 @@ Ports
      -
      -
 
+Pin order and edges
+~~~~~~~~~~~~~~~~~~~
+
+The team's pin order is the port order of the top module (``rtl/banting_disp.sv``),
+with each bus from bit 0 up, followed by ``VDD`` and ``VSS``. The abstract lists
+its pins in that order, from ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n``
+through the fetch, rename, back-end, ring and scan ports.
+
+Along its edge each interface is laid out in bit order from the west end (north
+and south edges) or the south end (east and west edges). Signal pins are 0.2 um
+deep at the die edge, on M5 and M7 on the north and south edges and on M4 and M6
+on the east and west edges. The chip's channels to fetch, rename and the back end
+should keep the same order to avoid crossings. In run handoff the die is 194.4 x
+124.2 um, with 394 signal pins on the north edge, 514 on the south, 352 on the
+east and 77 on the west.
+
+Budgets and loads
+~~~~~~~~~~~~~~~~~
+
 The budget is the part of the cycle that belongs to the chip. For an input it is
-the latest arrival after the clock edge, and for an output it is the time that the
-receiver needs before the next edge. Both count from the mean clock arrival at the
-block's registers. The block is timed with every input driven by a
-BUFx4_ASAP7_75t_L and every output loaded with 10 fF. Every port has a buffer at
-its pin. Ring ports and ``scan_in[15]`` and ``scan_out[15]`` belong to
-``ring_clk``, and every other port belongs to ``clk``. In shift mode every port
-takes 40% of the 10 ns period.
+the latest arrival after the clock edge, and for an output it is the time that
+the receiver needs before the next edge. Both count from the mean clock arrival at
+the block's registers (see `Clocks`_). Every port is timed with its input driven
+by a BUFx4_ASAP7_75t_L and its output loaded with 10 fF, and the constraints
+and timing reports assume the same. The timing models leave the drive out and
+take the chip's own. Each port has a buffer at its pin, so the chip drives one
+cell input and a short wire (0.8 to 17.4 fF in the slow model, 11.4 fF on
+``clk``). An output buffer may drive up to 92 fF by its own limit, but the
+budgets hold only for 10 fF. The minimum delays are 0, so an input may change
+at the mean clock arrival and an output keeps its value until then.
 
-Pin order
-~~~~~~~~~
+Ring ports, ``scan_in[15]`` and ``scan_out[15]`` belong to ``ring_clk``, and
+every other port to ``clk``. ``scan_en``, ``scan_mode``, ``rst_n`` and
+``ring_rst_n`` are timed from ``clk`` at 40% of its period. ``ring_station_id``
+is timed as a ring input. In shift mode every port takes 40% of the 10 ns
+period. These budgets are the specification's limits for sign-off, and the
+constraints and views hold exactly these.
 
-The pins of each bus follow its bit order along its edge. The abstract's pin list
-gives the exact order and position of every pin, and the chip's channels to fetch,
-rename and the back end should be laid out in the same order to avoid crossings.
-
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the chip may derive
 them from any sources. Each is used at its pin and has its own tree inside the
-block. The block's insertion delay is given in its timing model, and the chip's
-clock to the neighbouring blocks must be balanced against it, because every port
-budget counts from the mean arrival inside the block.
+block. The crossing between them needs at least three rising edges of ``clk`` in
+every ``ring_clk`` period (*Banting-disp interface*, section "Resets and modes").
+Functional mode gives nine, and scan mode runs both at 100 MHz.
+
+Every port budget counts from the mean arrival of the clock at the block's
+registers, so the chip's clock to the neighbouring blocks must be balanced
+against that arrival. The timing models give the insertion delay as their clock
+tree paths, and the hand-off constraints state the mean arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+   * - ``clk``
+     - 240.4 ps
+     - 283.9 ps
+     - 145.8 ps
+     - 170.8 ps
+   * - ``ring_clk``
+     - 107.0 ps
+     - 128.0 ps
+     - 62.3 ps
+     - 73.5 ps
+
+These are the functional mode's means in run handoff, with the 5% early and late
+derates. The macros' clock pins are on a branch of their own and are not counted
+in the mean.
+
+Resets
+------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring side. Both are active
-low and may be asserted at any time, asynchronously, for any length. Inside the
-block each is caught at once and then passes two plain registers, so it reaches
-the flops on the third clock edge after it falls and leaves them on the fifth
-after it rises. The flops reset synchronously, so the clock of a domain must run
-while its reset is asserted and released, and ``fetch_ready`` rises at the fifth
-``clk`` edge after the release at the latest. The microcode store has no reset.
+low and may be asserted at any time, asynchronously, as a pulse of any width.
+Inside the block each is caught at once and then passes two plain registers.
+When a reset falls between edges 0 and 1 of a domain's clock, the registers are
+reset from edge 3 (edge 4 when the fall is within a register's setup time of edge
+1). When it rises between edges 0 and 1, edge 5 is the first at which they are
+out of reset. The flops reset synchronously, so the clock of a domain must run
+while its reset is asserted and released. Each domain also sees the other
+domain's reset, counted on its own clock in the same way.
 
-A core reset drops every group in flight, returns the credit count to 8 and
-restarts tags at 0. Rename's credit state and input queue and the back end's view
-of the groups in flight must therefore be reset by the same ``rst_n``. A credit or
-finish report for a group sent before the reset must never arrive after it.
+After a core reset ``fetch_ready`` rises at edge 5 after the release at the
+latest, and until it rises the core ports take no transfer. A core reset drops
+every group in flight, returns the credit count to 8 and restarts tags at 0.
+Rename's credit state and input queue and the back end's view of the groups in
+flight must therefore be reset by the same ``rst_n``, and a credit or finish
+report for a group sent before the reset must never arrive after it. The
+microcode store has no reset and keeps its contents.
 
-A ring reset drops the frame in progress, and the station counts beats again from
-the first valid beat after release. ``ring_rst_n`` must therefore be released only
-while the ring is quiet between frames, so the count starts on a header. Requests
-for the core while it is in reset are answered with status 1. A write answered
-that way may have been done, so the ring master reads it back.
+A ring reset drops the frame in progress, and the ring side takes beats again
+from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The beat
+count restarts at the first valid beat after the release, so ``ring_rst_n``
+must be released only while the ring is quiet between frames. Requests for the
+core while it is in reset are answered with status 1. A write answered that way
+may have been done, so the ring master reads it back.
+
+At power-up both clocks must run before the resets are released. A pulse of
+any width on each reset is then enough. After the release the chip waits for
+``fetch_ready`` and for five ``ring_clk`` edges, and loads the microcode store
+over the ring before the first microcoded instruction (see `Ring station id and
+microcode`_).
 
 Scan
-~~~~
+----
 
-In functional mode ``scan_en`` and ``scan_mode`` must be tied to 0. In shift mode
-both are 1, both clocks run at 100 MHz, the reset pins reach the registers
-directly and every clock gate is open. There are 16 chains of fewer than 500
-flops each. Chains 0 to 14 are on ``clk`` and chain 15 is on ``ring_clk``. A chain
-of odd length inverts its data.
+In functional mode ``scan_en`` and ``scan_mode`` must be tied to 0. There are 16
+chains, each within one clock domain. In run handoff:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Chains
+     - Clock
+     - Length
+     - Data at ``scan_out``
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``clk``
+     - 359
+     - inverted
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 360
+     - as shifted in
+   * - 15
+     - ``ring_clk``
+     - 309
+     - inverted
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flops have
+only an inverted output, so a chain of odd length inverts its data.
+``scan_chains.tsv`` lists every flop with its chain and position, position 0
+next to ``scan_in``.
+
+To shift, both ``scan_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz
+and every clock gate is open. A chain of length L shows on its ``scan_out`` what
+entered its ``scan_in`` L rising edges earlier, so a full load takes 360 edges
+(3.6 us). In the capture cycles ``scan_mode`` is 1 and ``scan_en`` 0, and the
+block works as in functional mode except that the reset pins reach the registers
+directly: a register is reset at every rising edge of its clock at which its
+reset input is low. The tester should therefore hold both resets high in shift
+and in capture unless it tests them, and change ``scan_en`` and ``scan_mode`` only
+while both clocks run at the shift period. The shift models and constraints time
+these paths.
 
 Ring station id and microcode
 -----------------------------
@@ -170,29 +375,52 @@ store's contents, so it needs no reload. The ``lswx`` line must mark src_c valid
 in its access templates, and the back end must copy src_c to dst for an access
 past the XER count (see *Banting-disp interface*, section "Microcode sequencer").
 
-Supply and technology
----------------------
+Supply and IR drop
+------------------
 
-``VDD`` and ``VSS`` are M7 straps on the east and on the west core edge, and these
-are the block's supply pins. The chip's rails must meet both nets on both edges,
-because the grid inside is sized for current that enters from both sides.
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a 0.544 um strap on
+M7 along the east edge and another along the west edge, within 2 um of the die
+edge. M7 is the top layer, so the chip joins them on M7 itself. The chip's rails
+must meet both nets on both edges, because the grid inside is sized for current
+that enters from both sides. The straps inside the block are not pins.
 
-The block is built on ASAP7 with M8, M9, V7 and V8 removed, together with the vias
-and via rules that use them. A build script derives this technology from the
-installed kit and changes nothing else. Signals and the grid share M1 to M7, and
-the GDS has no shape on M8, M9, V7 or V8. The block uses every layer of the stack,
-so chip routing goes around it.
+The drops of the levels add. The block's limit of 3% per rail (21 mV of 0.7 V at
+the typical corner) covers only the drop inside the block, from its M7 pins to its
+cells and macros, with the pins taken as ideal. The drop in the chip's grid up to
+those pins comes on top and must fit in the rest of the chip's budget. In run
+handoff sign-off measured, at 50.4 mW on the testbench's sustained workload:
 
-IR drop
-~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
 
-The IR-drop limit is shared between the levels of the hierarchy, since their drops
-add. The block's limit of 3% per rail (21 mV of 0.7 V at the typical corner)
-covers only the drop inside the block, from its M7 pins to its cells and macros.
-The drop in the chip's grid up to those pins comes on top and must fit in the
-chip's own share. For sizing that grid, the block draws about 30 mA for its cells
-and 51 mA for its 16 macros at 0.7 V. Both figures are plan estimates until the
-first IR run.
+   * - Rail
+     - Drop
+     - Share of 0.7 V
+     - Worst place (um)
+   * - ``VDD``
+     - 16.3 mV
+     - 2.33%
+     - 149.6, 119.1, the clock driver of ``gen_ibuf_ram[4]``
+   * - ``VSS``
+     - 16.0 mV
+     - 2.29%
+     - 149.6, 118.8, a fetch port buffer beside it
+
+The chip's grid may therefore drop at most the chip's total budget less these
+figures at the block's pins, on each rail. The block draws about 72 mA at 0.7 V,
+of which the 16 macros take about 52 mA (36.2 mW, nearly all of it the
+specification's fixed 36 mW). The macro power, and every figure that rests on
+the macros' typical-only views, is an estimate.
+
+Routing over the block
+----------------------
+
+The block is built with M8, M9, V7 and V8 removed, together with the vias and via
+rules that use them, and the product has no M8 or M9. Signals and the grid use
+every layer from M1 to M7, and the abstract obstructs all of them over the whole
+block. The chip may therefore route nothing over the block, and its wires go
+around it. The GDS has no shape on M8, M9, V7 or V8.
 
 Idle behaviour
 --------------
@@ -213,40 +441,60 @@ to discard, which must be a group sent and not committed, or the tag after the
 youngest group sent. The block acts in that same cycle, and from the next cycle no
 discarded tag reaches rename. Rename drops the group on its port in the flush
 cycle unless ``flush_tag`` is that group's tag plus 1 (mod 128), and still
-returns its credit. The
-back end sends no finish report for a discarded group after the flush cycle, and
-fetch restarts with the instruction after the last group committed or kept, or
-at the microcoded instruction itself when that group is a sequencer group without
-its last bit. The
-full rules are in *Banting-disp interface*, sections "Flush" and "Where requests
-meet".
+returns its credit. The back end sends no finish report for a discarded group
+after the flush cycle, and fetch restarts with the instruction after the last
+group committed or kept, or at the microcoded instruction itself when that group
+is a sequencer group without its last bit. The full rules are in *Banting-disp
+interface*, sections "Flush" and "Where requests meet".
 
-Hand-off views
---------------
+Rebuilding the views
+--------------------
 
-``make handoff`` builds the hand-off views from the routed design.
+Every view is rebuilt from a clean checkout by three commands:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 25 75
 
-   * - View
-     - Contents
-   * - GDS
-     - Final layout with the kit's cells merged in. The kit has no layout for its
-       fakeram and fakeregfile macros, so they stay empty cells of their names
-   * - LEF
-     - Abstract with the outline, pins in the team's pin order, and obstructions
-   * - Liberty
-     - Timing model of the block for the chip's timing
-   * - Netlist
-     - Verilog netlist after layout, with scan
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints for ``func`` and for ``shift``
+   * - Command
+     - What it does
+   * - ``make``
+     - Synthesis, layout and the merged GDS (3 to 4 minutes on 8 threads)
+   * - ``make signoff``
+     - The whole sign-off run, whose power and IR reports the hand-off takes
+   * - ``make handoff``
+     - The views in ``build/handoff``, then the checks below. It stops at once
+       when sign-off's IR reports are missing or belong to another layout
 
-The hand-off also carries the timing and IR reports and the technology-derivation
-script. The macros have only typical Liberty views, so every timing figure in the
-Liberty model that passes through a macro is an estimate. The block is not signed
-off yet, and the views are not released until it is.
+Between layouts, sign-off's power and IR items alone (about 25 minutes) serve
+too, for example ``signoff run signoff/banting_disp.toml --only power,ir --out
+build/ci/signoff_ir`` and then ``make handoff HANDOFF_SIGNOFF=build/ci/signoff_ir``.
+
+``make handoff`` runs these checks, each also a target of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Passes when
+   * - ``check-handoff-layers``
+     - The hand-off GDS has no shape on M8, M9, V7 or V8
+   * - ``check-abstract-pins``
+     - Every pin of the abstract has the final DEF's shapes, direction and
+       edge, every interface is on its edge, the supply pins are on M7 at the
+       east and west edges, and the pins are in the team's order
+   * - ``check-abstract-layers``
+     - The abstract holds nothing above M7 and obstructs M1 to M7
+   * - ``check-model-pins``
+     - Every timing model has the netlist's ports as pins, with their directions
+   * - ``check-handoff-sdc``
+     - Every hand-off constraint file names no helper and reads in plain OpenSTA
+       without a warning, and both sides are then timed
+
+Status
+------
+
+The block is not signed off (the router rule item of sign-off is open), and the
+views are not released until it is. The floorplan is being changed, so the
+figures of run handoff will be replaced by those of the final layout.
