@@ -249,7 +249,7 @@ handoff: $(RESULTS)/6_final.gds
 	$(call handoff_session,constraints,shift,slow,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_slow.sdc)
 	$(call handoff_session,constraints,shift,fast,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_fast.sdc)
 	python3 scripts/handoff_ir.py report $(HANDOFF_SIGNOFF) $(HANDOFF_DIR)/reports
-	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' -printf '%P\t%s\n' | sort > contents.tsv
+	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -name contents.tsv -printf '%P\t%s\n' | sort > contents.tsv
 	@echo "hand-off views of $(HANDOFF_RUN) in $(HANDOFF_DIR):"; grep -v '^cells/' $(HANDOFF_DIR)/contents.tsv
 	status=0; \
 	for check in $(HANDOFF_CHECKS); do \
