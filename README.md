@@ -95,7 +95,7 @@ versions and which one runs each step.
 | `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check |
 | `make` | Every stage from the committed files to the GDS, each redone only when its inputs' content changes |
 | `make signoff` | The whole sign-off run on the final layout, then the project's own checks |
-| `make handoff` | The hand-off views in `build/handoff` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (`doc/integration.rst`) |
+| `make handoff` | The hand-off views in `build/handoff` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
 | `make sim` | The testbench in Verilator and in the simulator |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
 | `make check-scan check-idle-power check-clocks check-routing check-layers` | The project's own checks of the final layout |
