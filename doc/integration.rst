@@ -233,8 +233,8 @@ the block's registers (see `Clocks`_). Every port is timed with its input driven
 by a BUFx4_ASAP7_75t_L and its output loaded with 10 fF, and the constraints
 and timing reports assume the same. The timing models leave the drive out and
 take the chip's own. Each port has a buffer at its pin, so the chip drives one
-cell input and a short wire (0.8 to 17.4 fF in the slow model, 11.4 fF on
-``clk``). An output buffer may drive up to 92 fF by its own limit, but the
+cell input and a short wire (0.8 to 17.4 fF in the slow model of run handoff,
+11.4 fF on ``clk``). An output buffer may drive up to 92 fF by its own limit, but the
 budgets hold only for 10 fF. The minimum delays are 0, so an input may change
 at the mean clock arrival and an output keeps its value until then.
 

@@ -1,11 +1,11 @@
-# Hand-off views of the routed block, one kind a session: the abstract, the
-# timing model of one mode and corner, or the constraints of one mode and
-# corner with their timing reports. A session holds one corner, because with
-# several loaded the fast model takes the slow clock-to-output delays.
+# Hand-off views of the routed block, one view a session
 #
-# Environment: ODB_FILE and OUT, VIEW (abstract, model or constraints), and
-# for the last two LIBS, SPEF_FILE, SDC_FILE, MODE, CORNER and RUN; REPORT
-# for the constraints
+# A session holds one corner, because with several corners loaded the fast
+# timing model takes the slow clock-to-output delays.
+#
+# Environment: VIEW (abstract, model or constraints), ODB_FILE and OUT; for a
+# model or the constraints also LIBS, SPEF_FILE, SDC_FILE, MODE, CORNER and
+# RUN, and REPORT for the constraints' timing report
 
 set view $::env(VIEW)
 
