@@ -71,7 +71,7 @@ ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def \
 	$(LAYOUT_SHELL) $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log 2>&1
 endef
 
-.PHONY: all tech synth floorplan gplace place cts route final FORCE
+.PHONY: all tech synth floorplan gplace place cts route eco final FORCE
 all: final views
 FORCE:
 
@@ -145,11 +145,33 @@ cts: $(RESULTS)/4_cts.odb
 $(PNR_DIR)/route.sha256: FORCE | $(RESULTS)/4_cts.odb
 	$(call digest,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk,$(FLOW_WORDS))
 
-$(RESULTS)/5_route.odb: $(PNR_DIR)/route.sha256
+$(RESULTS)/5_routed.odb: $(PNR_DIR)/route.sha256
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+route: $(RESULTS)/5_routed.odb
+
+# ECO on the routed database: what timing with extracted wires still finds
+# broken is repaired with incremental routing, and a clean design passes
+# through unchanged as 5_route.odb
+ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(vt)))
+
+$(PNR_DIR)/eco.sha256: FORCE | $(RESULTS)/5_routed.odb
+	$(call digest,$(RESULTS)/5_routed.odb $(RESULTS)/5_route.sdc flow/scripts/eco.tcl,$(FLOW_WORDS))
+
+$(RESULTS)/5_route.odb: $(PNR_DIR)/eco.sha256
+	rm -f $(RESULTS)/5_route_eco.odb
+	ECO_IN=$(RESULTS)/5_routed.odb ECO_OUT=$(RESULTS)/5_route_eco.odb SDC_FILE=$(RESULTS)/5_route.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=5 \
+		FILL_CELLS='$(ECO_FILL_CELLS)' $(LAYOUT_SHELL) flow/scripts/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(PNR_DIR)/eco.log
+	if [ -f $(RESULTS)/5_route_eco.odb ]; then mv $(RESULTS)/5_route_eco.odb $@; \
+	else cp $(RESULTS)/5_routed.odb $@; fi
 	$(call write_def,5_route)
 
-route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_route.odb
 
 # Final database, reports and the merged GDS
 $(PNR_DIR)/final.sha256: FORCE | $(RESULTS)/5_route.odb
