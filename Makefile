@@ -276,6 +276,9 @@ floorplan-check: $(RESULTS)/3_3_place_gp.odb
 include scripts/checks.mk
 include model/model.mk
 
+# Equivalence of RTL variants with the design (outside CI)
+include scripts/variants.mk
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
