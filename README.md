@@ -69,19 +69,23 @@ the macros' typical-only views is an estimate.
 - Hold slack is 5 ps, and global routing leaves 17 single-track overflows at
   macro pin edges that detailed routing clears.
 - Six mutants survive, and none changes what the ports show under the
-  interface's rules. Three are clock-gate hold terms (one of them drawn in both
-  sets) and change only clock activity. One GCT record bit is never read. The
-  crossbar's branch flag is reached only by a class-3 template, which the
-  interface forbids. The former's `fits[7]` mutant acts only in cycles whose pick
-  is not used. Each was run against the unchanged netlist in the four-state
-  simulator, and every port matched at every edge.
+  interface's rules (`runs/mutants.rst`). Three are clock-gate hold terms (one
+  of them drawn in both sets) and change only clock activity. One clears GCT
+  record bit 212 in the write register between writes, which the memory never
+  takes. The crossbar's branch flag is reached only by a class-3 template,
+  which the interface forbids. The former's `fits[7]` is candidate 0 in Yosys's
+  numbering, and its mutant acts only in cycles without a lane pick. None is
+  proved: the equivalence check (`make prove-variants`) compares memory pins
+  also while nothing is written, and it gave no answer in time for the former
+  and the ring hold.
 - The ring crossing's reset rules hold with at least three `clk` edges in each
   `ring_clk` period (the crossing model, `doc/protocol_models.rst`), and
   functional mode has nine. Scan capture, with both clocks at 100 MHz and direct
   resets, is covered only by the testbench.
 - The RTL changed after the freeze for review cases R20 to R22
-  (`doc/design_review.rst`). A formal proof that the new flush compare equals
-  the old one did not finish, and the testbench stands for it.
+  (`doc/design_review.rst`). The equivalence check of the old and new flush
+  compare gave no answer within 1,800 s (`runs/mutants.rst`), and the
+  testbench stands for it.
 
 ## Building and testing
 
@@ -101,6 +105,7 @@ versions and which one runs each step.
 | `make check-scan check-idle-power check-clocks check-routing check-layers` | The project's own checks of the final layout |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
+| `make prove-variants` | Each patched RTL copy in `scripts/variants`, synthesized and checked for equivalence with the design (outside CI) |
 
 ## Layout of the repository
 
