@@ -307,3 +307,76 @@ the design, which R17 and the crossing's rest state had already changed.
      - ``+test=resets`` (47 phases of a 3.3 ns core reset against an open
        microcode write, with the store read back), and the crossing model
        (*Banting-disp protocol models*)
+
+The outline of RTL freeze (52% starting utilization at about 1.6:1) changed
+the floorplan, and the changed plan was reviewed once more in the same way,
+given only the requirements and the changed floorplan text, with the macros
+in one buffer row along the north edge and the microcode store in the
+north-west corner. It raised R25 to R29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The IR estimate added each load's drop at the centre and called the sum
+       an upper bound, but the worst point lies elsewhere. A two-dimensional
+       sheet model of M6 and M7 with the buffer row's current in the top
+       28 um gave 27.1 mV at the top edge over ``gen_ibuf_ram[2]``, over the
+       21 mV limit, and no grid change that keeps M6 for the signals brought
+       it under.
+     - serious
+     - The buffer stands as two groups in the north corners again, and the
+       microcode store as one row of two pairs against the west edge under
+       the west group, so that no macro is more than 92 um from its feed
+       and the buffer macros are at most 56 um from theirs.
+     - Sign-off's IR item: 3.78% on the single row (run r9), the figure of
+       the final layout in *Banting-disp floorplan* (IR drop)
+   * - R26
+     - The grid table gave M5, M6 and M7 79 to 91% more room for signals
+       than the straps leave, because it ignored the 72 nm spacing to a wide
+       strap, and the east pins took M6 over 56 um of macros, where M6 is the
+       only horizontal layer.
+     - moderate
+     - The table counts tracks with that spacing (M5 79%, M6 35%, M7 74%),
+       and every edge's pins keep off the macros that stand against it.
+     - ``make floorplan-check`` (pins on their edges and layers), global
+       route congestion reports in the run record *Outline closure*
+   * - R27
+     - The fetch pins went port by port, so every ``fetch_predecode`` pin lay
+       east of every ``fetch_instr`` pin, 60 to 90 um from slot 0's macro.
+     - minor
+     - The pins go slot by slot, each slot's instruction and predecode bits
+       together over its own macro.
+     - ``make floorplan-check`` (bit order along the edge), the pin order in
+       ``flow/scripts/pins.tcl``
+   * - R28
+     - About 34 of the 77 west pins landed where the microcode store stands
+       against the edge, so each crossed 43.5 um of macro on M6.
+     - minor
+     - The west pins take only the span under the microcode store.
+     - ``make floorplan-check``
+   * - R29
+     - Small errors in the text: rows under the store and on the east edge
+       counted without the halos, 6.2 mV where the formula gives 6.06 mV, and
+       the supply straps placed on the core edge instead of 0.3 to 1.48 um
+       outside it.
+     - minor
+     - Corrected in *Banting-disp floorplan* and the specification.
+     - not applicable (text)
+   * - R30
+     - Mutant 19 of sign-off's draw (``write_record_q[212]`` cleared in cycles
+       without a dispatch) survives every testbench run, and was first taken
+       for a completion table record bit that nothing reads.
+     - minor
+     - None needed. Bit 212 is slot 3's ``dst`` bit 1, which the interface
+       gives the back end on ``commit_record``, and it is read at commit. The
+       mutant changes only what the write register holds between writes, when
+       the table's write enable is low.
+     - ``+test=rules`` (fails with the bit lost at dispatch), ``make
+       prove-gct_record_hold`` and the run record *Surviving mutants*

@@ -3,14 +3,15 @@ Banting-disp floorplan
 
 Banting-disp is laid out flat in a core of 178.20 x 111.78 um, with the long
 edges north and south and the die 2.16 um larger on every side. The sixteen
-SRAM macros follow the data flow. The instruction buffer stands in one row
-along the north edge, under the fetch pins. The microcode store fills the
-north-west corner beside it, with the ring pins on the west edge, and the
-completion table stands in one row in the south-east corner, beside the
-finish, flush and commit pins on the east edge. The decode lanes, the group former and the
-crossbar fill the middle, and groups leave for rename on the south edge. The
-area and IR budgets behind these sizes are in *Banting-disp specification*
-(Floorplan and power grid, IR drop budget).
+SRAM macros follow the data flow and stay near the east and west edges, where
+the supply enters. The instruction buffer stands as two groups of four in the
+north corners, under the fetch pins. The microcode store stands as one row
+against the west edge under the west buffer group, beside the ring pins, and
+the completion table as one row in the south-east corner, beside the finish,
+flush and commit pins. The decode lanes, the group former and the crossbar
+fill the middle, and groups leave for rename on the south edge. The area and IR
+budgets behind these sizes are in *Banting-disp specification* (Floorplan and
+power grid, IR drop budget).
 
 Outline
 -------
@@ -48,55 +49,57 @@ The registers that drive and capture the macro pins sit in the channels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 20 32 48
 
    * - Group
      - Macros and orientation
      - Place (lower-left corners in die coordinates, um)
+   * - Buffer, west
+     - ``gen_ibuf_ram[0]`` to ``[3]``, even ones MY, odd ones R0
+     - against the north and west edges, y 85.92: x 2.16, 20.6, 31.12 and
+       49.56; 55.76 x 28 um
+   * - Buffer, east
+     - ``gen_ibuf_ram[4]`` to ``[7]``, even ones MY, odd ones R0
+     - against the north and east edges, y 85.92: x 124.6, 143.04, 153.56 and
+       172.0; 55.76 x 28 um
    * - Microcode store
-     - ``gen_ucode_ram[2]`` MY, ``[3]`` R0 (upper pair); ``[0]`` MY, ``[1]`` R0
-       (lower pair)
-     - against the north and west edges: x 2.16 and 28.96, y 71.904 and
-       27.744; 43.52 x 86.16 um in all
-   * - Instruction buffer
-     - ``gen_ibuf_ram[0]`` to ``[7]``, even ones MY, odd ones R0, in four pairs
-       from west to east
-     - against the north edge, y 85.92: x 66.68, 85.12, 95.64, 114.08, 124.6,
-       143.04, 153.56 and 172.0; 113.68 x 28 um in all, ending at the east edge
+     - ``gen_ucode_ram[0]`` to ``[3]``, even ones MY, odd ones R0
+     - against the west edge, 10 um under the west buffer group, y 33.888:
+       x 2.16, 28.96, 47.84 and 74.64; 89.2 x 42 um
    * - Completion table
-     - ``gen_gct_ram[0]`` to ``[3]``, even ones MY, odd ones R0, in two pairs
-       from west to east
+     - ``gen_gct_ram[0]`` to ``[3]``, even ones MY, odd ones R0
      - against the east edge, 4 um over the south edge, y 6.144: x 124.6,
-       143.04, 153.56 and 172.0; 55.76 x 28 um in all
+       143.04, 153.56 and 172.0; 55.76 x 28 um
 
 Slot i of the buffer is macro ``gen_ibuf_ram[i]``, so the slots run 0 to 7 from
-west to east, in the same order as the fetch pins above them. Pairs side by
-side, and stacked pairs, are 2.16 um apart. Every macro row
-is moved down to the M4 track pitch of 0.048 um, so that its pins land on
-tracks, and ``place_macro`` puts the mirrored copies on track in x.
-``flow/scripts/floorplan.tcl`` finds the macros by master and name, takes
-their sizes from the library and the core from the flow, and places the
-groups from the core's edges. It stops if the microcode store would leave less
-than 20 um of rows under it, or if less than 12 um would remain between the
-microcode store and the buffer row.
+west to east, in the same order as their fetch pins above them. The two pairs
+of a group are 2.16 um apart. Every macro row is moved down to the M4 track
+pitch of 0.048 um, so that its pins land on tracks, and ``place_macro`` puts the
+mirrored copies on track in x. ``flow/scripts/floorplan.tcl`` finds the macros
+by master and name, takes their sizes from the library and the core from the
+flow, and places the groups from the core's edges. It stops if less than 24 um
+of rows would remain under the microcode store.
 
-The buffer row ends at the east edge, so the microcode store and the buffer
-row are 21.0 um apart. That gap holds the fetch input register's control and
-address bits, whose pins come first from the west on the north edge. Under the
-microcode store 25.6 um of rows are left for the ring station, the reset
-synchronizers and the clock entry. Between the completion table and the
-buffer row, 51.8 um of the east edge face open rows, where the finish, flush
-and commit registers sit.
+The 10 um between the west buffer group and the microcode store hold rows, so
+that the bottom of the buffer's pin channels and the top of the store's can
+both drain there. Under the store, 29.7 um of rows (after its halo) hold the ring station, the
+reset synchronizers and the clock entry at the west, and the crossbar and the
+output register further east. Between the buffer groups, 66.7 um of the north
+edge face rows, where the fetch input register and the group's control bits
+sit. The rest of the core, 14,301 um2 before halos, holds the 4,741 um2 of cells
+at 33% before repair.
 
-The completion table first stood as two stacked pairs on the east edge under
-the buffer row, as in the earlier outline. Its record data then crossed the
-mirrored macros on M6, the only horizontal layer above them, both ways (write
-data from the middle, commit data to the east pins), and global routing
-overflowed on 25 gcell edges over those macros. As one row in the corner, both
-pairs open their channels upward onto rows, and the overflow fell to 8 (run
-records under *Outline closure*).
-The rest of the core, 14,301 um2 before halos, holds the 4,741 um2 of cells at
-33% before repair.
+The arrangement was settled in trial runs (run record *Outline closure*).
+A single buffer row along the north edge, with the microcode store in the
+north-west corner, routed well, but it put the middle buffer macros 50 to 87 um
+from the nearer feed, and sign-off read 3.78% of static drop on VDD, over the
+3% limit, at the top edge over ``gen_ibuf_ram[2]``. The completion table first
+stood as two stacked pairs on the east edge under the buffer, as in the earlier
+outline. Its record data then crossed the mirrored macros on M6, the only
+horizontal layer above them, both ways (write data from the middle, commit data
+to the east pins), and global routing overflowed on 25 gcell edges over those
+macros. As one row in the corner, both pairs open their channels upward onto
+rows.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -124,11 +127,11 @@ keep the pins off the supply straps. A track is free when it clears every strap
 by the spacing that the strap's width asks for (72 nm on M4 to M7). On the
 east and west edges a track on M4 is not free where a macro stands against the
 edge, since the macros block M1 to M4. The script spreads each interface evenly
-over the free tracks of its span, in bit order from the west or south end of
-the edge, with a free track between neighbours on a layer. On the east and west
-edges the pins use M4 and M6, and on the north and south edges M5 and M7. The
-macros block only M1 to M4, so the fetch pins on M5 and M7 come down over the
-buffer row to the input register under it and beside it.
+over the free tracks of its span, in order from the west or south end of the
+edge, with a free track between neighbours on a layer. On the east and west
+edges the pins use M4 and M6, and on the north and south edges M5 and M7. Each
+span keeps its pins off the macros that stand against its edge, so that no pin
+wire needs M6 over a macro.
 
 .. list-table::
    :header-rows: 1
@@ -140,38 +143,41 @@ buffer row to the input register under it and beside it.
      - Pins
      - Free slots
    * - North
-     - ``fetch_valid``, ``fetch_ready``, ``fetch_addr``, ``fetch_slot_valid``,
-       ``fetch_instr``, ``fetch_predecode``
-     - from 2 um east of the microcode store to 2 um short of the east edge
-       (130.7 um)
+     - ``fetch_instr`` and ``fetch_predecode`` of slots 0 to 3, slot by slot;
+       ``fetch_valid``, ``fetch_ready``, ``fetch_addr``, ``fetch_slot_valid``;
+       then slots 4 to 7
+     - the whole edge, 2 um clear of each corner (174.2 um)
      - 394
-     - 1,919
+     - 2,558
    * - South
      - ``rename_valid``, ``rename_tag``, ``rename_slot_valid``, ``rename_op``,
        ``rename_credit``
-     - from 12 um east of the west corner to 2 um short of the completion
-       table (108.4 um)
+     - from the middle of the microcode store to 2 um short of the completion
+       table (75.8 um)
      - 514
-     - 1,598
+     - 1,119
    * - East
      - ``finish_valid``, ``finish_tag``, ``finish_slot``, ``flush_valid``,
        ``flush_tag``, ``commit_valid``, ``commit_tag``, ``commit_record``
-     - the whole edge, inputs at the south end (109.8 um)
+     - between the completion table and the east buffer group, 2 um clear of
+       each (47.8 um)
      - 352
-     - 961
+     - 619
    * - West
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_*``,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - the whole edge (109.8 um)
+     - under the microcode store (28.7 um)
      - 77
-     - 679
+     - 380
 
 The free slots are the tracks that the script may use on that span, every
-other track of each layer, as its log reports them. On the east edge the
-completion table and the east end of the buffer row stand against 56 um of the
-edge, so M4 is free on the 51.8 um between them and in the 4 um strip, and
-the pins over the macros take M6 between its straps. The rename pins stop short
-of the completion table, so that no output wire has to climb over it.
+other track of each layer, as its log reports them. A slot's instruction and
+predecode pins stand together above its own buffer macro, and the group's
+valid, address and slot bits come between the two buffer groups, above the
+input register. The rename pins start at the middle of the microcode store, so
+that the output register stands clear of the ring station under the store's
+west pair, and stop short of the completion table, so that no output wire has
+to climb over it.
 
 The supply pins are the ring's two M7 sides, one VDD and one VSS strap on each
 of the east and west edges. The straps inside the core are not pins.
@@ -181,7 +187,8 @@ Power grid
 
 ``flow/scripts/pdn.tcl`` builds one core grid and a macro grid. M1 to M7 carry
 both the grid and the signals, so each layer's share is set by what it must
-carry and what the signals need from it.
+carry and what the signals need from it. The tracks left for signals are
+counted with the 72 nm spacing that a wide strap asks for on each side.
 
 .. list-table::
    :header-rows: 1
@@ -205,21 +212,21 @@ carry and what the signals need from it.
      - 4.4%
      - over cells and macros, onto the macros' M4 supply pins, and down to
        the rails
-     - 91%, the vertical layer over the macros and for the north and south
-       pins
+     - 44 of 56 tracks (79%), the vertical layer over the macros and for
+       the north and south pins
    * - M6
-     - 1.088
-     - 4.352
+     - 0.544
+     - 2.176
      - 25%
      - carries the current across from the east and west edges
-     - half of the layer, in 1.088 um gaps, the only horizontal layer over the
-       macros
+     - 12 of 34 tracks (35%), in 0.544 um gaps, the only horizontal layer
+       over the macros
    * - M7
      - 0.544
      - 5.44
      - 10%
-     - ties the M6 straps together and spreads the macros' load
-     - 80%, vertical
+     - ties the M6 straps together and spreads the macros' load over them
+     - 63 of 85 tracks (74%), vertical
    * - M6/M7 ring
      - 0.544
      -
@@ -228,20 +235,17 @@ carry and what the signals need from it.
      - none
 
 The M6 share is the d = 0.25 per net of the IR budget. Every milliampere
-crosses M6 from an edge, so that share cannot fall. We draw it as a 1.088 um
-strap of each net in every 4.352 um, with a 1.088 um gap between a VDD and a
-VSS strap. The first plan had 0.544 um straps every 2.176 um, the same share,
-but every strap edge costs the spacing that a wide strap asks for, so half as
-many edges leaves more tracks free. In global routing the M6 capacity rose
-from 136,399 to 176,132 (track by gcell edges, runs r7 and r9 under *Outline
-closure*), which matters most over the macros, where M6 is the only horizontal
-layer above their M4 obstructions. M5 has a VDD and VSS pair every 2.7 um, so
-the narrowest macro (8.36 um) gets three pairs across its M4 supply pins, and
-no cell is more than 1.35 um along its rail from a pair. The M7 ties are asked
-for every 5.44 um, VDD and VSS alternating, and pdngen snaps them to the M7
-tracks at 5.504 um. The vias between M6 and M7 are given a cut pitch of 0.34
-by 0.08 um, because pdngen otherwise packs the V6 cuts 34 nm apart and the
-rule asks for 45 nm.
+crosses M6 from an edge, so that share cannot fall, and more of it would take
+the few horizontal tracks that the macros leave. M5 has a VDD and VSS pair every
+2.7 um, so the narrowest macro (8.36 um) gets three pairs across its M4 supply
+pins, and no cell is more than 1.35 um along its rail from a pair. The M7 ties
+are asked for every 5.44 um, VDD and VSS alternating, and pdngen snaps them to
+the M7 tracks at 5.504 um. The vias between M6 and M7 are given a cut pitch of
+0.34 by 0.08 um, because pdngen otherwise packs the V6 cuts 34 nm apart and
+the rule asks for 45 nm. The straps keep to widths that the kit's M6 width
+table lists (0.544 um is its widest). A trial with 1.088 um straps every 4.352
+um, the same share, freed 29% more M6 capacity in global routing, but that
+width is not in the table, so it was not kept.
 
 The first IR run is ``scripts/ir_first.tcl``. It feeds each net only at its
 supply pins, counts each macro as a fixed load at its place and reads the drop

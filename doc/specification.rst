@@ -550,16 +550,17 @@ At 52% utilization, 10,359 um2 of cells and macros need 19,921 um2 of core. A
 sites it is 178.20 x 111.78 um (19,919 um2, 52.0%). Utilization is standard-cell
 plus macro area over core area, on the synthesized netlist at the floorplan.
 
-The macros follow the data flow. The eight buffer SRAMs stand in one row along
-the north edge, slot 0 to slot 7 from west to east, as four mirrored pairs whose
-pins face a shared channel, under the fetch pins. The microcode macros stand as
-two mirrored pairs in the north-west corner, west of the buffer row, with the
-ring station and the clock and reset entry in the rows under them. The GCT
-macros stand as one row of two pairs in the south-east corner, beside the
-finish, flush and commit pins on the east edge. The lanes and rows fill the
-middle under the buffer row, the group former and rule-bit copy sit at its
-centre, and the crossbar and output register are at the south under the rename
-pins.
+The macros follow the data flow and stay near the east and west edges, where
+the supply enters. The buffer SRAMs sit in the north-west and north-east
+corners (slots 0 to 3 west, 4 to 7 east), each group as two mirrored pairs whose
+pins face a shared channel, with the fetch pins of each slot above its macro and
+the input register between the groups. The microcode macros stand as one row of
+two mirrored pairs against the west edge under the west buffer group, with the
+ring station under them. The GCT macros stand as one row of two pairs in the
+south-east corner, beside the finish, flush and commit pins on the east edge.
+The rows, rotator and lanes fill the middle, the group former and rule-bit copy
+sit at its centre, and the crossbar and output register are at the south under
+the rename pins.
 
 Signals and the grid share M1 to M7. M1 and M2 carry the rails. M5 straps at a
 pitch of 10 um or less run over the cells and over the macros to reach their M4
@@ -586,16 +587,19 @@ load I at a distance a from its edge adds I x r x a / 2 at the center, with
 r = R / (d x H) per um. The cells drew about 14 mW, or 20 mA, at the sustained
 workload in the last sign-off run on the earlier outline (run third_full_pass).
 
-With d = 0.25, r is 0.0136 ohm/um and the cells give 6.2 mV at the center. The
-microcode store (17 mA) is centred about 22 um from the west edge and adds
-2.6 mV, and the completion table (11 mA) about 28 um from the east edge adds
-2.2 mV. The buffer row is the largest term, since its middle macros stand 50 to
-87 um from the nearer edge. Its eight macros (2.9 mA each) add 8.0 mV, for
-about 19 mV in all, of the 21 mV limit. The sum is an upper bound, since the
-microcode and completion table terms peak nearer their own edges. The drop from M6 down to
-the rails adds under 2 mV with M5 at a 2.7 um pitch. M6 keeps d = 0.25 for each
-net, half of the layer. These figures are estimates, and the sign-off figures
-are in *Banting-disp floorplan* (IR drop).
+With d = 0.25, r is 0.0136 ohm/um and the cells give 6.1 mV at the center. Each
+macro group stays within 56 um of its feed (the buffer groups and the GCT) or
+within 92 um (the microcode row, whose inner pair is centred 67 um in), and
+their terms at the center add up to about 12 mV (microcode 5.2, buffer
+groups 4.3, GCT 2.2). The center is not the worst
+point, though, since each group's drop peaks over the group itself. A
+two-dimensional model of the M6 and M7 sheets, with each load spread over its
+area and the cells over the rows, puts the worst point at about 19 mV between
+the buffer groups. That model read 27 mV for an earlier arrangement with the
+buffer in one row along the north edge, where sign-off read 26.5 mV. The drop
+from M6 down to the rails adds under 2 mV with M5 at a 2.7 um pitch. M6 keeps
+d = 0.25 for each net, half of the layer. These figures are estimates, and the
+sign-off figures are in *Banting-disp floorplan* (IR drop).
 
 Sizes and margins
 -----------------
