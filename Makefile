@@ -348,9 +348,10 @@ views: $(MACRO_VIEWS)
 OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check-clocks check-scan \
 	check-idle-power check-vt
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(CI_DIR)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \

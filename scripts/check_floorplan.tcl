@@ -110,6 +110,18 @@ foreach {side margin} [list west [expr {$core_left - $die_left}] east [expr {$di
     fail "$side die margin of $margin um leaves no room for the edge straps"
   }
 }
+# Die area and aspect, the outline's goals. Sign-off's goal item cannot
+# read the aspect (see signoff/pending), so this stands in for both.
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set die_area [expr {$die_width * $die_height}]
+set die_aspect [expr {$die_width / $die_height}]
+set message [format "die %.2f x %.2f um, %.0f um2 at an aspect of %.3f" $die_width $die_height $die_area $die_aspect]
+if {$die_area <= 21400.0 && $die_aspect >= 1.5 && $die_aspect <= 1.7} {
+  pass $message
+} else {
+  fail "$message, outside at most 21,400 um2 and 1.5 to 1.7"
+}
 set settings_core [setting CORE_AREA]
 if {$settings_core ne ""} {
   set expected [list $core_left $core_bottom $core_right $core_top]
