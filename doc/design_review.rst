@@ -380,3 +380,63 @@ north-west corner. It raised R25 to R29.
        the table's write enable is low.
      - ``+test=rules`` (fails with the bit lost at dispatch), ``make
        prove-gct_record_hold`` and the run record *Surviving mutants*
+
+The revised arrangement (buffer in the north corners, microcode row under the
+west group) was reviewed once more in the same way and raised R31 to R35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The west buffer channels reach the core's top edge, so they drain only
+       into the 10 um strip over the microcode row, whose M2, M4 and M6
+       carry at most about 520 horizontal wires against 832 from two
+       channels.
+     - serious for the plan
+     - None needed: the count leaves out M5 and M7, which run vertically over
+       the microcode macros (they block M1 to M4 only), and the routed
+       layout shows no crowding there.
+     - Global routing of runs r12 and r14 (no overflow in the strip, 4 in
+       the whole core) and detailed routing with 0 violations, run record
+       *Outline closure*
+   * - R32
+     - Spread evenly over the whole north edge, slot 3's fetch pins landed
+       past the west buffer group and slot 4's short of the east group.
+     - moderate
+     - Tried and not kept: with each buffer group's slots over that group
+       and the group's own bits between the groups (run r15), global routing
+       ended with 17 overflows instead of 4 and setup fell by 3 ps, all at
+       the microcode row and under it, not at the fetch pins. The even
+       spread, slot by slot, stays, and each slot's pins stand within
+       about 17 um of its macro pair.
+     - Runs r12 and r15 of *Outline closure*
+   * - R33
+     - The IR estimate's worst point (19.5 mV in a sheet model) plus up to
+       2 mV down to the rails could reach 21.5 mV, over the limit.
+     - moderate
+     - None needed: sign-off solves the whole grid down to the cells' rails.
+     - Sign-off's IR item, 2.78% on VDD and 2.71% on VSS (run r12), and the
+       recorded run in *Banting-disp floorplan* (IR drop)
+   * - R34
+     - The plan put the group former and rule-bit copy at the core's centre,
+       which lies on the edge of ``gen_ucode_ram[3]``, and did not say that
+       the loop avoids the long legs to the buffer corners.
+     - minor
+     - The specification places them among the rows east of the microcode
+       store and states that the loop reaches neither the SRAMs nor the
+       payload rows.
+     - Sign-off's slack item (setup +33.9 ps at SS in run r12, the loop's
+       paths included)
+   * - R35
+     - Small errors: the west pin span is 27.7 um, not 28.7; a pin channel's
+       210 M5 tracks leave 165 beside the straps; the M7 ties snap to a
+       5.504 um pitch, 9.9% per net with 64 of 86 tracks free.
+     - minor
+     - Corrected in *Banting-disp floorplan*.
+     - not applicable (text)

@@ -42,7 +42,8 @@ Macros
 
 Every macro has its pins on its west edge on M4. We pair them: the left macro
 of a pair is mirrored (MY), so that its pins face east, and the two pin edges
-face each other across a 10.08 um channel (210 M5 tracks). A buffer or
+face each other across a 10.08 um channel (210 M5 tracks, of which the M5
+straps leave 165). A buffer or
 completion table macro has 208 signal pins on 25.7 um of edge, so one such
 channel takes 416 pins. A microcode macro has 139, so its channel takes 278.
 The registers that drive and capture the macro pins sit in the channels.
@@ -166,7 +167,7 @@ wire needs M6 over a macro.
    * - West
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_*``,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - under the microcode store (28.7 um)
+     - under the microcode store (27.7 um)
      - 77
      - 380
 
@@ -223,10 +224,10 @@ counted with the 72 nm spacing that a wide strap asks for on each side.
        over the macros
    * - M7
      - 0.544
-     - 5.44
-     - 10%
+     - 5.504
+     - 9.9%
      - ties the M6 straps together and spreads the macros' load over them
-     - 63 of 85 tracks (74%), vertical
+     - 64 of 86 tracks (74%), vertical
    * - M6/M7 ring
      - 0.544
      -
@@ -262,23 +263,38 @@ IR drop
 ~~~~~~~
 
 Sign-off feeds each net only at its M7 pins and solves the static drop at the
-typical corner, with 36 mW of macros and about 14 mW of cells at the sustained
-workload. Most of the drop is lateral, on the M6 straps between the edges and
-the middle of the core. The spread of the load matters as much as its total.
-The eight buffer macros and the fetch logic load the north edge most, and the
-inner buffer macros (``gen_ibuf_ram[3]`` and ``[4]``) stand about 50 um from
-their edges, with the macro clock drivers and the fetch port buffers in the
-pin channels beside them. The dense M7 ties let that load spread over the M6
-straps further south, so the north band reads about the same drop as the
-middle of the core, and the worst point is a driver at the top of the pin
-channel between ``gen_ibuf_ram[4]`` and ``[5]``. The run record *Static IR
-drop* has the sign-off figures before and after the denser M5 and M7.
+typical corner, with 36 mW of macros and about 14.5 mW of cells at the
+sustained workload. Most of the drop is lateral, on the M6 straps between the
+edges and the middle of the core, and the spread of the load matters as much
+as its total. With the buffer in the north corners, the microcode row's inner
+pair (``gen_ucode_ram[2]`` and ``[3]``, 3 mW each, 45 to 89 um from the west
+edge) is the load that stands furthest in. The worst points lie at its channel,
+a cell over its top edge for VDD and the pair's clock driver in the channel for
+VSS.
 
-M6 keeps d = 0.25 per net, because it is the tightest routing layer. A larger
-share is the next step if the cell power grows toward the budget's 30 mA, since
-the lateral drop falls as 1/d. Another 0.08 (0.544 um straps every 1.632 um)
-would take about a quarter off that drop, at the cost of a third of the M6
-tracks that are left for signals.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Net
+     - Drop (mV)
+     - Drop
+     - Worst point (die, um)
+   * - VDD
+     - 19.4
+     - 2.78%
+     - (71.9, 74.8), a cell over the top of the microcode pair 2/3
+   * - VSS
+     - 19.0
+     - 2.71%
+     - (72.0, 39.4), ``macroclk_ibuf67_0`` in that pair's channel
+
+These are run r12 of the run record *Outline closure* (sign-off's power and IR
+items on the layout of 583a183). The earlier single buffer row
+read 26.5 mV at the top edge over ``gen_ibuf_ram[2]`` (run r9). Drops of the
+chip's levels add, so the block's 2.8% leaves the chip's grid 0.2% of the 3%
+unless the chip's budget gives the block its own share (see *Banting-disp
+integration notes*).
 
 Scan
 ----

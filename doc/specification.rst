@@ -558,9 +558,12 @@ the input register between the groups. The microcode macros stand as one row of
 two mirrored pairs against the west edge under the west buffer group, with the
 ring station under them. The GCT macros stand as one row of two pairs in the
 south-east corner, beside the finish, flush and commit pins on the east edge.
-The rows, rotator and lanes fill the middle, the group former and rule-bit copy
-sit at its centre, and the crossbar and output register are at the south under
-the rename pins.
+The rows, rotator and lanes fill the rows east of the microcode store, the group
+former and the rule-bit copy (the 224 rule bits of the four rows) sit among them,
+and the crossbar and output register are at the south under the rename pins. The
+group-rule loop closes within the rule-bit copy and the former, which reach
+neither the SRAMs nor the payload rows (see `Group-rule loop`_), so the legs to
+the buffer corners (about 90 to 120 um) are not in the loop.
 
 Signals and the grid share M1 to M7. M1 and M2 carry the rails. M5 straps at a
 pitch of 10 um or less run over the cells and over the macros to reach their M4

@@ -80,12 +80,21 @@ with 0 violations in every run that reached it).
    * - r11
      - microcode store 10 um under the west buffer group
      - 37, then 19
-     - 
+     - the band under the store holds the output register
    * - r12
      - rename pins from the middle of the microcode store instead of 12 um
        from the corner
      - 26, then 4
-     - see below
+     - kept (commit 583a183); see below
+   * - r13
+     - place density 0.45
+     - 31, then 25
+     - not kept
+   * - r15
+     - fetch pins of each buffer group over that group, the group's own bits
+       between the groups (review case R32)
+     - 27, then 17
+     - setup 3 ps lower in the ECO stage's timing; not kept
 
 Static drop of the single buffer row
 ------------------------------------

@@ -21,3 +21,17 @@ second_full_pass,6_final,6_final (sign-off),26.7,0.0,4.8,,0,,2d8b524,second_full
 review_trial_7bit_tags,6_final,6_final (sign-off timing),1.9,0.0,4.0,,0,,9de101a,review_cases.rst
 third_full_pass,6_final,6_final (sign-off),25.4,0.0,5.0,17,0,,9b010d7,review_cases.rst
 third_full_pass_recorded,6_final,6_final (sign-off),25.4,0.0,5.0,17,0,,a8e166a,review_cases.rst
+outline_r1,6_final,6_final (sign-off timing),26.0,0.0,4.6,25,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r2,5_route,,,,,8,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r3,5_route,,,,,8,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r4,5_route,,,,,22,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r5,3_5_place_dp (failed),,,,,,,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r6,5_route,,,,,1,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r7,5_route,,,,,1,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r8,5_route,,,,,3,0,,trial after 50e0ff1 (not committed),outline_closure.rst
+outline_r9,6_final,6_final (sign-off timing),27.6,0.0,7.5,3,0,5059.3,bbb9b06,outline_closure.rst
+outline_r10,5_route,,,,,134,0,,trial after 935fe3a (not committed),outline_closure.rst
+outline_r11,5_route,,,,,19,0,,trial after 935fe3a (not committed),outline_closure.rst
+outline_r12,6_final,6_final (sign-off timing),33.9,0.0,7.2,4,0,5066.6,583a183,outline_closure.rst
+outline_r13,5_route,,,,,25,0,,trial after 930d609 (not committed),outline_closure.rst
+outline_r15,6_final,,,,,17,0,,trial after 930d609 (not committed),outline_closure.rst
