@@ -136,3 +136,76 @@ More M6 for the grid would take the few horizontal tracks that the macros
 leave, and M6 over only the buffer row (a grid for its macros) left the
 channels between them at the old share and read 22 to 24 mV. The macros were
 moved instead.
+
+Final layout
+------------
+
+Run r14 rebuilt r12 from the committed flow (583a183, with the ECO stage of
+34f2004, which found setup +24.4 ps and hold +7.1 ps in its own timing and
+repaired nothing) and gave the same layout. ``make signoff`` on it passed 26
+checks of the command; the router rule item stayed open (tool), the die aspect
+goal stopped on its formula (both in ``signoff/pending``), and the record item
+failed only because the outline had changed since the last record. Every own
+check passed. Some report lines::
+
+    PASS  slack        42 of 42 items passed, 285 s
+    PASS  ir           2 of 2 items passed, 1827 s
+    OPEN  routing      5 of 6 items passed, 263 s
+    ERROR goals        3 of 4 items passed, 0 s
+            error die_aspect: this run measured no figure width_um; ...
+    figures: ... die_area_um2=21191 core_area_um2=19919 cell_area_um2=5066.6 ...
+             power_mw=50.725 period_ns=1.111 setup_slack_ns=0.033857 hold_slack_ns=0.007246
+    floorplan check: 12 passed, 0 failed, 0 open
+    PASS: idle power: 0.839 mW idle against 14.720 mW at full load, 5.7% (limit 15%)
+    PASS: SLVT share 6.2% of standard cells (limit 25%)
+    PASS: scan shift: 16 chains, every scan_out matched its scan_in after the listed length
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Earlier outline (third full pass)
+     - New outline (r14)
+   * - Core, die
+     - 190.08 x 119.88 um, 194.40 x 124.20 um
+     - 178.20 x 111.78 um, 182.52 x 116.10 um
+   * - Starting utilization
+     - 45.5%
+     - 52.1%
+   * - Setup at SS, hold at FF
+     - +25.4 ps, +5.0 ps
+     - +33.9 ps, +7.2 ps
+   * - Static drop VDD, VSS
+     - 2.33%, 2.29%
+     - 2.78%, 2.71%
+   * - Power at the sustained workload
+     - 50.35 mW
+     - 50.73 mW
+   * - Idle power of the cells
+     - 5.8%
+     - 5.7%
+   * - SLVT share
+     - 5.8% after synthesis
+     - 6.2% of the final netlist
+   * - Port skew at SS, FF
+     - 7.3 ps, 6.2 ps
+     - 7.7 ps, 13.0 ps
+   * - Macro lead at FF
+     - 42.6 to 48.5 ps
+     - 40.9 to 50.1 ps
+   * - Placed cells
+     - about 35,300
+     - 36,204
+   * - Global routing overflow before detailed routing
+     - 17
+     - 4
+   * - Detailed routing violations
+     - 0
+     - 0
+
+What was not reached: global routing still ends with 4 single-track
+overflows over the adjusted capacity (all with free tracks), after the trials
+above, and the macro lead at SS stays at 61.6 to 84.6 ps, as before. The grid's
+one-dimensional estimate was replaced by a sheet model for the decision, which
+was written for it and not kept; sign-off's IR item is the figure of record.
