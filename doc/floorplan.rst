@@ -386,17 +386,21 @@ Checks
 ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` from the environment. It prints
 one line for each miss and exits with 1 unless:
 
-- the core is 190.08 x 119.88 um, matches ``CORE_AREA``, and leaves 1.6 um or
-  more of die margin on every side;
+- the core's long edges run north and south, the core matches ``CORE_AREA``,
+  and it leaves 1.6 um or more of die margin on every side;
+- the die is at most 21,400 um2 at an aspect of 1.5 to 1.7 (this stands in
+  for sign-off's die aspect goal, see ``signoff/pending``);
 - utilization (standard cells without taps and fill, plus macros, over the
-  core) is between 47% and 58%. On a placed design the figure includes the scan
-  flops, port buffers and repair, about 2 to 3 points above the floorplan's;
+  core) is between 51% and 53%, the planned 52% within one point. The check
+  runs on the global placement, where the scan flops and the scan output
+  buffers are in and repair has not started (52.1% on the final outline,
+  45.5% on the earlier one, which fails);
 - all 16 macros are fixed, inside the core, on the manufacturing grid, apart,
   oriented as in the table and against their planned edges, and each pair
   faces across an 8 to 14 um channel;
-- no cell centre lies in a halo or in the strips under the buffer groups (on
-  a global placement, whose cells are not on rows yet, this item is skipped
-  and says so);
+- no cell centre lies in a halo or in the strip under the completion table
+  (on a global placement, whose cells are not on rows yet, this item is
+  skipped and says so);
 - every port is on its planned edge and layers, and every bus is in bit order;
 - VDD and VSS have M7 pins on the east and west edges only;
 - the technology has no M8 or M9, ``MAX_ROUTING_LAYER`` is M7 and no supply

@@ -899,8 +899,11 @@ RTL freeze is declared at commit 9b86a4b (the RTL of the first full sign-off
 pass with the reset synchronizer's bypass corrected). The testbench passes on it
 with its mutants, and coverage runs with every landing. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
-and in ``runs/``. The outline (190.08 x 119.88 um) is fixed as a goal at this
-freeze.
+and in ``runs/``. The outline is fixed as a goal at this freeze: 52%
+starting utilization at about 1.6:1, which the specification's locked limits
+give as a die of at most 21,400 um2 at an aspect of 1.5 to 1.7. The layout of
+the earlier 190.08 x 119.88 um core is described in ``runs/review_cases.rst``,
+and the present 178.20 x 111.78 um core in `Floorplan and power grid`_.
 
 Since the freeze the RTL has changed for three review cases (*Banting-disp
 design review*, R20 to R22): the tags carry the completion table's wrap bit,
