@@ -9,11 +9,13 @@ M7, and is clocked by ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns. These notes
 give what the chip needs to place, supply, time and test the block. The behaviour
 at every port is specified in *Banting-disp interface*.
 
-Every figure below names the run that made it. Run handoff is the layout that
-``make`` builds from commit 50e0ff1, with its views written by ``make handoff``
-(run record *Hand-off views*). The floorplan is still changing, so the outline,
-pin positions, insertion delays, slacks and IR figures will change with it, and
-the hand-off views are the reference for all of them.
+Every figure below names the run that made it. Run r14 is the final layout,
+the one that ``make`` builds from commit 583a183 (final DEF sha256
+``209ca675d5a9``), with sign-off from ``make signoff`` and the views from
+``make handoff`` on it. The views carry the label of the checkout that wrote them
+(``930d609-modified``) in their headers, and the IR reports name the DEF. The
+outline and the macro arrangement are described in *Banting-disp floorplan*, and
+the hand-off views are the reference for every figure of the layout.
 
 Hand-off views
 --------------
@@ -85,9 +87,13 @@ by 10% instead of 5%, and every figure of a path through a macro is an estimate.
 
 The kit's extraction rules hold one model, so the slow and the fast SPEF are the
 same file. Sign-off extracts again in OpenROAD with the same rules and the kit's
-via resistances, which gives equal files for its three corners too. On run handoff its nets carried a median 16% less
-capacitance and 2% more resistance than the hand-off SPEF, and its worst setup
-and hold slacks were within 1 ps of the hand-off reports.
+via resistances, which gives equal files for its three corners too. In run r14
+its nets carried a median 15% less capacitance and 2% more resistance than the
+hand-off SPEF (54.6 against 63.6 pF in all). Its worst hold slacks came within
+0.2 ps of the hand-off reports, but its worst setup slacks were higher on the
+same paths, by 9.5 ps at the slow corner (33.9 against 24.4 ps) and by 3.4 ps at
+the fast one. For setup the hand-off reports are therefore the more pessimistic
+figures.
 
 Each timing model was written in a session that held only its corner, because
 with several corners loaded the fast model takes the slow clock-to-output
@@ -99,19 +105,19 @@ the reset pins straight to the flops. ``scan_en`` and ``scan_mode`` have no arc
 in either model, since each mode holds them constant, and the resets have setup
 arcs only, because their removal is left to the synchronizers.
 
-The project's constraints count every port budget from the mean clock arrival
-at the block's registers, through a helper of the sign-off installation that
-picks a register near the mean as reference pin. The hand-off constraints carry
-plain numbers instead. Each input delay is the budget plus the registers' mean
-late arrival (setup) or mean early arrival (hold), and each output delay is the
+The project's constraints count every port budget from the mean clock arrival at
+the block's registers, through a helper of the sign-off installation that picks
+a register near the mean as reference pin. The hand-off constraints carry plain
+numbers instead. Each input delay is the budget plus the registers' mean late
+arrival (setup) or mean early arrival (hold), and each output delay is the
 budget less the mean early arrival (setup) or the mean late arrival (hold), as
 the timer takes a reference pin's latency. The arrivals differ by corner, so
 there is a file for each mode and corner. They read in plain OpenSTA with the
 netlist and SPEF above, in ps and fF. Because the mean stands in for one
-register's latency, their worst slacks in func differ from the reports by up to
-2 ps. In shift, plain OpenSTA drops the data-pin checks of scan flops whose
-``SE`` is held at 1, which the layout tool and sign-off keep, so it reads more
-hold slack there (run record *Hand-off views*).
+register's latency, their worst slacks in func differ from the reports, by up to
+1.3 ps in run r14. In shift, plain OpenSTA drops the data-pin checks of scan
+flops whose ``SE`` is held at 1, which the layout tool and sign-off keep, so it
+reads more hold slack there (run record *Hand-off views*).
 
 Pins
 ----
@@ -215,13 +221,49 @@ with each bus from bit 0 up, followed by ``VDD`` and ``VSS``. The abstract lists
 its pins in that order, from ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n``
 through the fetch, rename, back-end, ring and scan ports.
 
-Along its edge each interface is laid out in bit order from the west end (north
-and south edges) or the south end (east and west edges). Signal pins are 0.2 um
-deep at the die edge, on M5 and M7 on the north and south edges and on M4 and M6
-on the east and west edges. The chip's channels to fetch, rename and the back end
-should keep the same order to avoid crossings. In run handoff the die is 194.4 x
-124.2 um, with 394 signal pins on the north edge, 514 on the south, 352 on the
-east and 77 on the west.
+In run r14 the die is 182.52 x 116.10 um and the core 178.20 x 111.78 um, 2.16 um
+in from every edge. Each edge takes its ports in a fixed order from its west end
+(north and south edges) or its south end (east and west edges), with every bus in
+bit order, spread evenly over the free tracks of its span. Positions are pin
+centres in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 30 10
+
+   * - Edge
+     - Order
+     - Span (um)
+     - Pins
+   * - North
+     - ``fetch_instr`` and ``fetch_predecode`` of slots 0 to 3, slot by slot
+       (32 instruction bits, then 8 predecode bits), then ``fetch_valid``,
+       ``fetch_ready``, ``fetch_addr``, ``fetch_slot_valid``, then slots 4 to 7
+     - x 4.3 to 177.8, the whole edge
+     - 394
+   * - South
+     - ``rename_valid``, ``rename_tag``, ``rename_slot_valid``, ``rename_op``,
+       ``rename_credit``
+     - x 46.8 to 122.5, from the middle of the microcode store to 2 um short
+       of the completion table
+     - 514
+   * - East
+     - ``finish_valid``, ``finish_tag``, ``finish_slot``, ``flush_valid``,
+       ``flush_tag``, ``commit_valid``, ``commit_tag``, ``commit_record``
+     - y 36.2 to 83.9, between the completion table and the east buffer group
+     - 352
+   * - West
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, the ring ports,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - y 3.3 to 31.7, under the microcode store
+     - 77
+
+On the north edge the fetch group's own bits (``fetch_valid`` to
+``fetch_slot_valid``) stand between the two buffer groups, at x 75.1 to 107.3 um,
+with slots 0 to 3 west of them and slots 4 to 7 east. Signal pins are 0.2 um deep
+at the die edge, on M5 and M7 on the north and south edges and on M4 and M6 on the
+east and west edges. The chip's channels to fetch, rename and the back end should
+keep the same order to avoid crossings.
 
 Budgets and loads
 ~~~~~~~~~~~~~~~~~
@@ -232,9 +274,11 @@ the receiver needs before the next edge. Both count from the mean clock arrival 
 the block's registers (see `Clocks`_). Every port is timed with its input driven
 by a BUFx4_ASAP7_75t_L and its output loaded with 10 fF, and the constraints
 and timing reports assume the same. The timing models leave the drive out and
-take the chip's own. Each port has a buffer at its pin, so the chip drives one
-cell input and a short wire (0.8 to 17.4 fF in the slow model of run handoff,
-11.4 fF on ``clk``). An output buffer may drive up to 92 fF by its own limit, but the
+take the chip's own. Each input other than the clocks has one buffer at its pin,
+so the chip drives one cell input and a short wire (0.7 to 18.8 fF in the slow
+model of run r14). ``clk`` drives the roots of the register tree and of the macro
+branch (5.1 fF), and ``ring_clk`` a buffer and a clock gate (6.9 fF). An output
+buffer may drive up to 92 fF by its own limit (184 fF on ``scan_out``), but the
 budgets hold only for 10 fF. The minimum delays are 0, so an input may change
 at the mean clock arrival and an output keeps its value until then.
 
@@ -269,19 +313,21 @@ tree paths, and the hand-off constraints state the mean arrivals:
      - Fast, early
      - Fast, late
    * - ``clk``
-     - 240.4 ps
-     - 283.9 ps
-     - 145.8 ps
-     - 170.8 ps
+     - 237.3 ps
+     - 281.8 ps
+     - 147.7 ps
+     - 174.2 ps
    * - ``ring_clk``
-     - 107.0 ps
-     - 128.0 ps
-     - 62.3 ps
-     - 73.5 ps
+     - 91.3 ps
+     - 110.0 ps
+     - 53.7 ps
+     - 63.7 ps
 
-These are the functional mode's means in run handoff, with the 5% early and late
-derates. The macros' clock pins are on a branch of their own and are not counted
-in the mean.
+These are the means in run r14, with the 5% early and late derates, and shift
+mode has the same. The macros' clock pins are on a branch of their own and are
+not counted in the mean. The registers on the port paths stay close to it: in
+run r14 none is more than 7.7 ps (slow) or 13.0 ps (fast) from the mean of
+``clk``, and 1 ps from that of ``ring_clk``.
 
 Resets
 ------
@@ -321,7 +367,7 @@ Scan
 ----
 
 In functional mode ``scan_en`` and ``scan_mode`` must be tied to 0. There are 16
-chains, each within one clock domain. In run handoff:
+chains, each within one clock domain. In run r14:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +426,9 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a 0.544 um strap on
 M7 along the east edge and another along the west edge, within 2 um of the die
-edge. M7 is the top layer, so the chip joins them on M7 itself. The chip's rails
+edge. ``VDD`` is the outer strap (0.68 to 1.22 um in from the edge) and ``VSS``
+the inner one (1.32 to 1.86 um in). M7 is the top layer, so the chip joins them
+on M7 itself. The chip's rails
 must meet both nets on both edges, because the grid inside is sized for current
 that enters from both sides. The straps inside the block are not pins.
 
@@ -388,7 +436,7 @@ The drops of the levels add. The block's limit of 3% per rail (21 mV of 0.7 V at
 the typical corner) covers only the drop inside the block, from its M7 pins to its
 cells and macros, with the pins taken as ideal. The drop in the chip's grid up to
 those pins comes on top and must fit in the rest of the chip's budget. In run
-handoff sign-off measured, at 50.4 mW on the testbench's sustained workload:
+r14 sign-off measured, at 50.7 mW on the testbench's sustained workload:
 
 .. list-table::
    :header-rows: 1
@@ -399,19 +447,27 @@ handoff sign-off measured, at 50.4 mW on the testbench's sustained workload:
      - Share of 0.7 V
      - Worst place (um)
    * - ``VDD``
-     - 16.3 mV
-     - 2.33%
-     - 149.6, 119.1, the clock driver of ``gen_ibuf_ram[4]``
+     - 19.4 mV
+     - 2.78%
+     - 71.9, 74.8, an inverter (``_37813_``) beside the clock driver of
+       ``gen_ucode_ram[3]``, at the top of the pin channel between
+       ``gen_ucode_ram[2]`` and ``[3]``
    * - ``VSS``
-     - 16.0 mV
-     - 2.29%
-     - 149.6, 118.8, a fetch port buffer beside it
+     - 19.0 mV
+     - 2.71%
+     - 72.0, 39.4, ``macroclk_ibuf67_0``, a buffer of the clock leg to
+       ``gen_ibuf_ram[6]`` and ``[7]``, low in the same channel
 
-The chip's grid may therefore drop at most the chip's total budget less these
-figures at the block's pins, on each rail. The block draws about 72 mA at 0.7 V,
-of which the 16 macros take about 52 mA (36.2 mW, nearly all of it the
-specification's fixed 36 mW). The macro power, and every figure that rests on
-the macros' typical-only views, is an estimate.
+Both points lie at the microcode row's inner pair, the load that stands furthest
+in from the edges (*Banting-disp floorplan*, section "IR drop"). The block thus
+uses up to 2.8% of its 3%, and the chip's grid may drop at most the chip's total
+budget less these figures at the block's pins, on each rail. With 3% in all from
+the chip's supply to the cells, the chip's grid keeps only about 0.2% (1.6 mV on
+``VDD`` and 2.0 mV on ``VSS``), unless the chip's budget gives the block's level
+a share of its own. The block draws about 72 mA at 0.7 V, of which the 16 macros
+take about 52 mA (36.3 mW, nearly all of it the specification's fixed 36 mW).
+The macro power, and every figure that rests on the macros' typical-only views,
+is an estimate.
 
 Routing over the block
 ----------------------
@@ -425,13 +481,14 @@ around it. The GDS has no shape on M8, M9, V7 or V8.
 Idle behaviour
 --------------
 
-The block is idle when its buffer is empty, no group is formed or in flight and the
-ring is quiet. ``clk`` keeps running then, as in the core's shallow idle state,
-and root clock gates stop everything but the gates themselves, their activity
-flags, the credit counter and the synchronizers. Standard-cell power when idle is
-at most 15% of the power at full load. No wake-up is needed. ``fetch_ready``
-stays high while idle, and a fetch group or ring frame that arrives in the first
-possible cycle is taken as usual. Bit 15 of ring register 0 shows the idle state.
+The block is idle when its buffer is empty, no group is formed or in flight and
+the ring is quiet. ``clk`` keeps running then, as in the core's shallow idle
+state, and root clock gates stop everything but the gates themselves, their
+activity flags, the credit counter and the synchronizers. Standard-cell power
+when idle is at most 15% of the power at full load (0.84 against 14.7 mW, 5.7%,
+in run r14). No wake-up is needed. ``fetch_ready`` stays high while idle, and a
+fetch group or ring frame that arrives in the first possible cycle is taken as
+usual. Bit 15 of ring register 0 shows the idle state.
 
 Flush contract
 --------------
@@ -459,15 +516,15 @@ Every view is rebuilt from a clean checkout by three commands:
    * - Command
      - What it does
    * - ``make``
-     - Synthesis, layout and the merged GDS (3 to 4 minutes on 8 threads)
+     - Synthesis, layout and the merged GDS, on 8 threads
    * - ``make signoff``
      - The whole sign-off run, whose power and IR reports the hand-off takes
    * - ``make handoff``
      - The views in ``build/handoff``, then the checks below. It stops at once
        when sign-off's IR reports are missing or belong to another layout
 
-Between layouts, sign-off's power and IR items alone (about 25 minutes) serve
-too, for example ``signoff run signoff/banting_disp.toml --only power,ir --out
+Between layouts, sign-off's power and IR items alone serve too, for example
+``signoff run signoff/banting_disp.toml --only power,ir --out
 build/ci/signoff_ir`` and then ``make handoff HANDOFF_SIGNOFF=build/ci/signoff_ir``.
 
 ``make handoff`` runs these checks, each also a target of its own:
@@ -495,6 +552,11 @@ build/ci/signoff_ir`` and then ``make handoff HANDOFF_SIGNOFF=build/ci/signoff_i
 Status
 ------
 
-The block is not signed off (the router rule item of sign-off is open), and the
-views are not released until it is. The floorplan is being changed, so the
-figures of run handoff will be replaced by those of the final layout.
+Release 1.0 carries the views of the layout of run r14, and the block is not
+signed off. Its sign-off run (``runs/release_1_0.rst``) passes every check of
+the command but two, which stand in the project's pending list with their
+reasons: the router rule item, which stops on the derived technology
+(``DRT-0233``, V9 has no vias), and the die aspect goal, whose locked formula
+reads figures that the command does not measure. ``make check-routing`` finds
+no router marker on M1 to M7, and ``make floorplan-check`` holds the die's area
+and aspect (182.52 x 116.10 um, 1.572) in their place.

@@ -35,3 +35,4 @@ outline_r11,5_route,,,,,19,0,,trial after 935fe3a (not committed),outline_closur
 outline_r12,6_final,6_final (sign-off timing),33.9,0.0,7.2,4,0,5066.6,583a183,outline_closure.rst
 outline_r13,5_route,,,,,25,0,,trial after 930d609 (not committed),outline_closure.rst
 outline_r15,6_final,,,,,17,0,,trial after 930d609 (not committed),outline_closure.rst
+outline_r14,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,583a183 flow with the ECO stage of 34f2004,outline_closure.rst
