@@ -764,9 +764,9 @@ and 8 lanes. The count is reported by stage (synthesis, floorplan, tree, hold
 repair, route) against the table in `Units`_.
 
 Measured at 8 lanes, the logic is 28,954 cells after synthesis (``make synth``,
-commit 4521962 and after) and about 35,300 placed after routing on the earlier
+commit 4521962 and after), about 35,300 placed after routing on the earlier
 outline (run third_full_pass; the run record *Cell count by stage* has the
-count by stage). The estimate was high mainly in the decode lanes. They were
+count by stage) and 36,204 on the final outline (release 1.0). The estimate was high mainly in the decode lanes. They were
 sized as full decoders at 3,125 cells each, but the predecode bits already give
 the class and the cracking marks, and most operation fields are bit selects of
 the instruction word, so a lane synthesizes to about 614 cells (4,914 for eight

@@ -12,7 +12,8 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 (`runs/release_1_0.rst`) passes
+The design is **not signed off**. Release 1.0 (commit 55325a9, tag `v1.0`,
+`runs/release_1_0.rst`) passes
 every check of the sign-off command but two, which stand in `signoff/pending`:
 the router rule item, which the command cannot run on the derived technology,
 and the die aspect goal, whose locked formula names figures that the command
@@ -25,7 +26,7 @@ in `runs/review_cases.rst`.
 ## Targets and measured results
 
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record` in
-a clean clone at the release commit (`runs/release_1_0.rst`, `runs/signoff.csv`),
+a clean clone at 55325a9 (`runs/release_1_0.rst`, `runs/signoff.csv`),
 on the layout that the flow of 583a183 builds (run r14 of
 `runs/outline_closure.rst`, the same layout), with the own checks that
 `make signoff` runs after the command.
