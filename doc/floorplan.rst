@@ -314,6 +314,10 @@ lower half of its band and back west along the upper half, from
 ``scan_in[i]`` to ``scan_out[i]``, so that both of its ends are near the
 west edge. Each chain also gets its own ``scan_en`` buffer at its centre, and
 repair later builds the tree below it. The chains must stay under 500 flops.
+Since the scan pins now sit under the microcode store, the chains' ends run
+there from their bands. A ``scan_out`` port without a port buffer (the flow
+buffers the ports before the chains exist, and skips tied ones) gets a buffer
+beside its pin.
 
 The chain list is written to ``scan_chains.tsv`` in the flow's results
 folder, one flop a line with its chain, its place in the chain (0 next to
@@ -323,8 +327,7 @@ shift simulation.
 Clock tree
 ----------
 
-``clk`` enters near the south end of the west edge, beside the lower microcode
-macros. The register tree is built by the flow's clock step, and
+``clk`` enters at the south end of the west edge, under the microcode store. The register tree is built by the flow's clock step, and
 ``flow/scripts/cts.tcl`` prepares it. Each root clock gate is placed at the
 centre of the flops it drives, so that its branch starts among its loads, and
 the 28 macro clock pins are taken off ``clk``, since the tree builder would
