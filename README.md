@@ -13,11 +13,10 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 ![Routed layout](runs/layout.png)
 
 The design is **not signed off**. Release 1.0 (commit 55325a9, tag `v1.0`,
-`runs/release_1_0.rst`) passes
-every check of the sign-off command but two, which stand in `signoff/pending`:
-the router rule item, which the command cannot run on the derived technology,
-and the die aspect goal, whose locked formula names figures that the command
-does not measure. The project's own checks stand in for both and pass. RTL
+`runs/release_1_0.rst`) passes every check of the sign-off command but two,
+which stand in `signoff/pending`: the router rule item, which the command
+cannot run on the derived technology, and the die aspect goal, whose locked
+formula names figures that the command does not measure. The project's own checks stand in for both and pass. RTL
 freeze is declared at commit 9b86a4b (`doc/specification.rst`, Status). Since
 then the RTL has changed for three review cases (7-bit tags, reset synchronizers
 with two plain flops, and the flush compare that the wider tag needed), recorded
