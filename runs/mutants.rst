@@ -15,7 +15,7 @@ logic caught. Six mutants survived, the same six as before::
 
 We looked for a test that follows *Banting-disp interface* and catches each
 one, and found none. Where no legal stimulus can show a mutant, we wrote it as
-a patch of the RTL (``scripts/variants``), synthesized the patched copy with
+a patch of the RTL (``tests/cases/variants``), synthesized the patched copy with
 the design's own script and constraints, and ran the equivalence checker on its
 netlist against the design's netlist (``make prove-variants``). The check
 starts both designs from the reset with free registers, so a pass would mean
@@ -115,7 +115,7 @@ forms agree whenever at most 64 groups are in flight, and differ in states
 where ``tail_q - head_q`` is above 64, which no input sequence should reach
 from the reset. A proof has to find that bound. We synthesized both forms with
 the same script and settings
-(``scripts/variants/gct_kept_before_f4b5221.patch`` restores the old line) and
+(``tests/cases/variants/gct_kept_before_f4b5221.patch`` restores the old line) and
 ran the equivalence checker on the two netlists with a budget of 1,800 s. It
 gave up without an answer after 1,161 s, with the 64 ``valid_q`` registers in
 doubt and no run found on which the designs part. The compare is not proven,

@@ -1,16 +1,16 @@
 # RTL variants against the design, by synthesis and an equivalence proof
 # (included by the Makefile, whose folders, libraries and tool commands it uses)
 #
-#   make prove-variants     every patch in scripts/variants
-#   make prove-NAME         one of them, for scripts/variants/NAME.patch
+#   make prove-variants     every patch in tests/cases/variants
+#   make prove-NAME         one of them, for tests/cases/variants/NAME.patch
 
 include tools/variants_tools.mk
 
 VARIANT_DIR := build/variants
-VARIANTS := $(basename $(notdir $(wildcard scripts/variants/*.patch)))
+VARIANTS := $(basename $(notdir $(wildcard tests/cases/variants/*.patch)))
 
 # RTL copy with the patch applied; patch fails when its lines are gone
-$(VARIANT_DIR)/%/rtl.f: scripts/variants/%.patch $(RTL_FILES)
+$(VARIANT_DIR)/%/rtl.f: tests/cases/variants/%.patch $(RTL_FILES)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
 	cp $(RTL_FILES) $(@D)/rtl/
 	patch -s -p1 -d $(@D) < $<

@@ -118,7 +118,7 @@ versions and which one runs each step.
 | `make cells-by-unit` | Cells of each module, from a synthesis that keeps the hierarchy |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
-| `make prove-variants` | Each patched RTL copy in `scripts/variants`, synthesized and checked for equivalence with the design (outside CI) |
+| `make prove-variants` | Each patched RTL copy in `tests/cases/variants`, synthesized and checked for equivalence with the design (outside CI) |
 
 ## Layout of the repository
 
