@@ -1,11 +1,10 @@
 Banting-disp design review
 ==========================
 
-Before any design work, the plan was reviewed in separate review passes, each
-of which had no part in writing it and was given only the requirements and the
-plan. No person reviewed it. Each pass worked concrete cases through the plan
-step by step and recomputed its budgets, and reported only faults that it could
-show. Each finding below came with a failing case, and each was fixed in the
+Before any design work, the plan was reviewed in separate review passes. Each
+pass had no part in writing the plan and was given only the requirements and
+the plan. It worked concrete cases through the plan step by step, recomputed
+its budgets, and reported only faults that it could show. Each finding below came with a failing case, and each was fixed in the
 plan, which is now *Banting-disp specification*.
 The port-level outcome of each fix is stated in *Banting-disp interface*.
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 55325a9, tagged ``v1.0``. It was cloned into an empty
+Release 1.0 is commit 55325a9. It was cloned into an empty
 folder with ``build/`` linked to an empty cache folder, and two commands ran
 there one after the other, at 8 threads on the 15-core build machine:
 

@@ -12,7 +12,7 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 (commit 55325a9, tag `v1.0`,
+The design is **not signed off**. Release 1.0 (commit 55325a9,
 `runs/release_1_0.rst`) passes every check of the sign-off command but two,
 which stand in `signoff/pending`: the router rule item, which the command
 cannot run on the derived technology, and the die aspect goal, whose locked
