@@ -1806,3 +1806,90 @@ with no synchronizer: a register is reset at every rising edge of its clock at
 which its reset input is low. The chains invert (the scan cells have only an inverted
 output), so a chain of length L shows ``scan_in`` on its ``scan_out`` after L
 shift cycles, inverted when L is odd.
+
+Serialize control (release 1.1)
+-------------------------------
+
+This section applies to release 1.1 only. Release 1.0.1 has no register 1, and
+the rest of this document holds for both releases.
+
+In release 1.1 ring register 1 is a read/write control register. Its bit 0,
+``serialize``, makes the group former close every group after one instruction.
+It is meant for bring-up, when the back end is to see one instruction at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - serialize
+     - 1: every group holds exactly one instruction
+   * - 15:1
+     -
+     - Read 0, writes ignored
+
+With ``serialize`` at 1 the rules of `Group rules`_ still hold, and a valid
+instruction also closes its group. A group is then one instruction: a single
+operation in slot 0, a cracked instruction's two operations in slots 0 and 1, or
+a branch alone in slot 4. Invalid slots are skipped as before. A microcoded
+instruction still runs its routine, and the sequencer forms the routine's
+groups exactly as it does with ``serialize`` at 0. Only the grouping changes:
+operations, tags, records, finish, commit and flush work as before, and the
+throughput falls to one instruction per cycle at most.
+
+A write to register 1 takes bit 0 of the write data (beat 2, bit 0) and answers
+status 0 with zero data. A read answers status 0 with the register in data bit 0
+and every other data bit 0. Register 0 stays read-only. A write to register 0,
+and a read or write of any register above 1, is answered with status 2, as
+before. The status table of `Ring station`_ therefore reads, for release 1.1:
+bad address is a register address above 1, a write to register 0, or a
+microcode address above 1023.
+
+When the new value takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let R be the rising ``ring_clk`` edge at which the header beat of the write's
+response is on ``ring_out_data`` with ``ring_out_valid`` high. Every group that
+``rename_valid`` shows at a rising ``clk`` edge after R was formed with the new
+value. Groups shown earlier may have been formed with either value, because
+the core side takes the write some cycles before the response leaves. A read
+whose response header is on the ring after R returns the new value.
+
+Where the write meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Core reset
+     - ``rst_n`` clears the register. From the edge at which the core reset
+       reaches the registers (see `Resets and modes`_) it reads 0, and it stays 0
+       until a later write. A write answered with status 1 because of the core
+       reset leaves it at 0, even if the core side had taken the write before
+       the reset reached it
+   * - Ring reset
+     - ``ring_rst_n`` alone keeps the register and its effect on grouping. A
+       write that the ring reset cancels leaves the register at its old value,
+       unless the core side had already taken it, as for a microcode write. The
+       master reads the register back
+   * - Access in the first cycle after a reset
+     - After a core reset, an access whose request completes while the ring side
+       still sees the reset is answered with status 1 and leaves the register
+       at 0. After a ring reset, the first request that the ring side takes
+       (see `Resets and modes`_) is done as usual, and a read returns the value
+       kept through the reset
+   * - Flush
+     - A flush does not change the register. The groups formed after the flush
+       follow its value as stated above, so the refetched instructions are
+       grouped with the new value once R has passed
+   * - Running microcode routine
+     - The routine's groups are not affected, whatever the value. The groups
+       after the routine follow the value as stated above
+   * - Write of the value it already holds
+     - No effect on grouping

@@ -830,6 +830,53 @@ considered candidate (section "Group-rule loop" above). This changed the
 architecture after the review, so it was reviewed again in the same way and is
 listed as finding R15 in *Banting-disp design review*.
 
+Serialize control (release 1.1)
+-------------------------------
+
+Release 1.1 adds one bring-up control, ``serialize``, bit 0 of ring register 1
+(*Banting-disp interface*, Serialize control). With it set, the group former
+closes every group after one instruction. Release 1.1 is made as an ECO on the
+routed layout of release 1.0.1, so the change is kept to one flop, the ring
+station's address decode and read data, and one term in the group-rule loop.
+
+The register is ``u_ring.serialize_q`` on the core side of the ring station. It
+is clocked by the core side's gated clock (``u_cg_ringcore``), which is open
+during every ring access and during a core reset. It is reset by the core
+domain's synchronized reset alone, not by the core side's reset, which also
+follows the ring reset and its three-cycle hold. So a core reset clears it and a
+ring reset keeps it. The core side writes it in the cycle after it takes the
+command (``CORE_TAKEN``), the same cycle in which it raises the acknowledge, and
+only when the command is still valid. The ring side's address decode now lets a
+read of register 1 and a write of register 1 through. The core side answers a
+write with zero data, and a read of register 1 with the bit in data bit 0.
+
+The register's output enters the loop as one more closing term. A valid
+instruction that is not microcoded closes its group when ``serialize`` is 1, in
+the same way as a group-ending instruction, so every later candidate is cut from
+the run. Written per candidate c, the run bit becomes::
+
+   in_run[c] & !(serialize & (non-micro valid candidate before c))
+
+The prefix OR of the non-micro valid flags is formed from the rotated rule bits
+(step 1 of the loop), in parallel with the prefix counts, so it is ready well
+before the run bits. The term therefore adds one gate after the run bits on the
+loop's critical path, about 15 to 20 ps at SS. The candidate 0 run bit, the
+run's "holds an operation" flag and the pick are unchanged, because the first
+valid candidate always stays in the run. The sequencer's groups do not pass
+through the run, so a routine is formed as before.
+
+The new value reaches the loop one clock after the core side writes it. The
+response's header leaves the ring at least three ``ring_clk`` edges later (two
+for the acknowledge's synchronizer and one to start the response), which is 27
+``clk`` cycles in functional mode, and a group picked by the loop is on the
+rename port two cycles after the pick. Every group on the rename port after the
+header has therefore been formed with the new value, which is what the
+interface states.
+
+In the ECO the new flop is a scan flop placed beside the group former and
+stitched into a core scan chain. Behind a closed gate it costs no dynamic power
+when the block is idle.
+
 Verification
 ------------
 
