@@ -1832,7 +1832,9 @@ It is meant for bring-up, when the back end is to see one instruction at a time.
      - Read 0, writes ignored
 
 With ``serialize`` at 1 the rules of `Group rules`_ still hold, and a valid
-instruction also closes its group. A group is then one instruction: a single
+instruction that is not microcoded also closes its group. This does not set the
+group-end bit of the group record, which still follows the group-ending
+instruction alone (see `Group record`_). A group is then one instruction: a single
 operation in slot 0, a cracked instruction's two operations in slots 0 and 1, or
 a branch alone in slot 4. Invalid slots are skipped as before. A microcoded
 instruction still runs its routine, and the sequencer forms the routine's
@@ -1852,11 +1854,13 @@ When the new value takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let R be the rising ``ring_clk`` edge at which the header beat of the write's
-response is on ``ring_out_data`` with ``ring_out_valid`` high. Every group that
-``rename_valid`` shows at a rising ``clk`` edge after R was formed with the new
-value. Groups shown earlier may have been formed with either value, because
-the core side takes the write some cycles before the response leaves. A read
-whose response header is on the ring after R returns the new value.
+response, with status 0, is on ``ring_out_data`` with ``ring_out_valid`` high.
+Every group that ``rename_valid`` shows at a rising ``clk`` edge after R was
+formed with the new value, until the next core reset or the next write to
+register 1. Groups shown earlier may have been formed with either value,
+because the core side takes the write some cycles before the response leaves.
+A read whose response header is on the ring after R returns the new value,
+with the same limits.
 
 Where the write meets other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1870,9 +1874,13 @@ Where the write meets other events
    * - Core reset
      - ``rst_n`` clears the register. From the edge at which the core reset
        reaches the registers (see `Resets and modes`_) it reads 0, and it stays 0
-       until a later write. A write answered with status 1 because of the core
-       reset leaves it at 0, even if the core side had taken the write before
-       the reset reached it
+       until a later write. The reset wins over a write in the same cycle. A
+       write taken by the core side before the reset reaches it is cleared
+       with the rest. A write answered with status 1 may or may not have been
+       done, as for any access: after a short core reset the core side can
+       take the write once it is out of reset and before the ring side sees
+       the reset. The register then holds 0 or the written value, and the
+       master reads it back
    * - Ring reset
      - ``ring_rst_n`` alone keeps the register and its effect on grouping. A
        write that the ring reset cancels leaves the register at its old value,
@@ -1880,8 +1888,8 @@ Where the write meets other events
        master reads the register back
    * - Access in the first cycle after a reset
      - After a core reset, an access whose request completes while the ring side
-       still sees the reset is answered with status 1 and leaves the register
-       at 0. After a ring reset, the first request that the ring side takes
+       still sees the reset is answered with status 1 and does not reach the
+       register. After a ring reset, the first request that the ring side takes
        (see `Resets and modes`_) is done as usual, and a read returns the value
        kept through the reset
    * - Flush

@@ -850,32 +850,65 @@ only when the command is still valid. The ring side's address decode now lets a
 read of register 1 and a write of register 1 through. The core side answers a
 write with zero data, and a read of register 1 with the bit in data bit 0.
 
-The register's output enters the loop as one more closing term. A valid
-instruction that is not microcoded closes its group when ``serialize`` is 1, in
-the same way as a group-ending instruction, so every later candidate is cut from
-the run. Written per candidate c, the run bit becomes::
+The register's output enters the loop as one more closing flag. A valid
+instruction that is not microcoded closes its group when ``serialize`` is 1, so
+every later candidate is cut from the run. The flag joins ``closing[c]``, which
+feeds only the OR prefix ``closed_before``, and not ``ending[c]``, so the
+record's group-end bit is unchanged. Written per candidate c, the run bit
+becomes::
 
    in_run[c] & !(serialize & (non-micro valid candidate before c))
 
-The prefix OR of the non-micro valid flags is formed from the rotated rule bits
+The prefix OR of the non-micro valid flags comes from the rotated rule bits
 (step 1 of the loop), in parallel with the prefix counts, so it is ready well
-before the run bits. The term therefore adds one gate after the run bits on the
-loop's critical path, about 15 to 20 ps at SS. The candidate 0 run bit, the
-run's "holds an operation" flag and the pick are unchanged, because the first
-valid candidate always stays in the run. The sequencer's groups do not pass
-through the run, so a routine is formed as before.
+before the run bits. The candidate 0 run bit, the run's "holds an operation"
+flag and the pick are unchanged, because the first valid candidate always stays
+in the run. The sequencer's groups do not pass through the run, so a routine is
+formed as before.
 
 The new value reaches the loop one clock after the core side writes it. The
-response's header leaves the ring at least three ``ring_clk`` edges later (two
-for the acknowledge's synchronizer and one to start the response), which is 27
-``clk`` cycles in functional mode, and a group picked by the loop is on the
-rename port two cycles after the pick. Every group on the rename port after the
-header has therefore been formed with the new value, which is what the
-interface states.
+response's header leaves the ring at the fourth ``ring_clk`` edge after the
+acknowledge at the earliest (two for the acknowledge's synchronizer, one for
+the pending response and one for the output register), which is at least 27
+``clk`` cycles in functional mode. A group picked by the loop is on the rename
+port two cycles after the pick. Every group on the rename port after the header
+has therefore been formed with the new value, which is what the interface
+states.
 
-In the ECO the new flop is a scan flop placed beside the group former and
-stitched into a core scan chain. Behind a closed gate it costs no dynamic power
-when the block is idle.
+The ECO
+~~~~~~~
+
+Release 1.1 is the routed layout of release 1.0.1 with a gate-level patch. A
+fresh synthesis of the changed RTL would rebuild the whole loop, about 1,800
+cells of the group former, so only what the change needs is added, and every
+start cell stays where it is:
+
+- The new flop, a scan flop among the ring station's core-side flops, on their
+  clock leaf net (``u_cg_ringcore``'s branch), so that its clock arrives with
+  theirs. Its output is a register path with most of a cycle to reach the
+  loop's gates.
+- On the ring side, an AND of the register 1 address into the bad-address
+  decode. On the core side, the write enable, the next-state logic of the flop
+  and a mask on the response data.
+- In the loop, the term above. The synthesized loop holds no net for
+  ``closing[c]`` or ``closed_before[c]`` alone, but it does hold nets for each
+  candidate's ``fits[c]`` and ``in_run[c]`` and for its non-micro valid flag.
+  These are found by simulating the routed netlist with random register
+  values and comparing each net with the loop's function. Each such net gets
+  one gate, AND with the inverse of the term (OR for an inverted copy), in
+  SLVT and sized to its load. The gates between two patched nets keep reading
+  the unpatched value, so the loop's chains do not gather a gate at every
+  stage.
+
+The patch is proved equal to the synthesis of the changed RTL, register by
+register, by the equivalence check. On the loop's worst endpoint the term costs
+about 25 ps at SS, from a patched ``in_run`` net to ``u_ibuf_ctrl.rows_used_q``
+(runs/eco_serialize.rst gives the figures of the run).
+
+The new flop is stitched by hand into the core scan chain of its nearest
+neighbour on the same clock net, ahead of that neighbour, so one chain grows by
+one flop and its output inversion flips. The ECO writes the new chain list.
+Behind a closed gate the flop costs no dynamic power when the block is idle.
 
 Verification
 ------------
