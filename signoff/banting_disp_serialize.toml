@@ -1,0 +1,99 @@
+# Sign-off configuration of release 1.1, the serialize ECO on the routed
+# layout of release 1.0.1: the patched RTL and testbench, the ECO layout, and
+# what the ECO must leave as it was
+include = "signoff/banting_disp.limits.toml"
+design = "eco/serialize/design.json"
+patience = 2
+
+[files]
+synth = "build/serialize/synth/banting_disp.v"
+def = "build/pnr/results/asap7/banting_disp/serialize/6_final.def"
+gds = "build/pnr/results/asap7/banting_disp/serialize/6_final.gds"
+
+# The ECO starts from the final layout of release 1.0.1. Fill is not counted
+# by the placement item, so the fill that the ECO takes out and puts back
+# around the new cells needs no entry.
+[frozen]
+start = "build/pnr/results/asap7/banting_disp/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["eco_serialize_*", "u_ring.serialize_q*"]
+reason = "the cells that the gate-level patch adds (eco_serialize_*, named by group: loop, ring and core) and the new register u_ring.serialize_q; no start cell is removed or moved, and no port, pin or outline changes"
+
+# Goals of the ECO, from the patch as planned: 73 cells (the new flop, 34
+# gates in the loop, 8 on the ring side and 30 on the core side) and up to
+# 27 buffers that repair at both corners may add; no start cell moved; about
+# 160 nets edited by the patch, each with its wires routed again, and room for
+# the neighbours that the router moves aside.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
+
+# The reduced stack: the kit's technology without M8, M9, V7 and V8, made by
+# scripts/derive_tech.tcl
+[platform]
+lef = ["build/tech/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros: the kit's LEF and timing, with our own behavioural models, because the
+# kit's register file model has other ports. The Liberty views are the kit's
+# typical-only views without their power (scripts/macro_power_view.py, make
+# views), because sign-off adds [power] macro_mw to what a view states, and the
+# specification's 2 mW and 3 mW per macro are the whole macro power for IR.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins reach the flops directly, and both clocks are held by the tester around a reset change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req", "u_ring.core_ack"]
+reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_*", "u_ring.core_resp_data*"]
+reason = "command and response words held stable from before the request or acknowledge rises until the other side has taken them"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
