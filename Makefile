@@ -244,7 +244,11 @@ define handoff_session
 	|| { tail -5 $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-handoff: $(RESULTS)/6_final.gds
+# make handoff writes the views of both builds, release 1.0.1 in build/handoff
+# and the serialize ECO in build/handoff_serialize.
+handoff: handoff-release serialize-handoff
+
+handoff-release: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(CELL_DIR)/models.f
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/models $(HANDOFF_DIR)/cells
@@ -349,7 +353,14 @@ OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check
 	check-idle-power check-vt
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
+# make signoff signs off both builds, release 1.0.1 and the serialize ECO.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory serialize-signoff || status=1; \
+	exit $$status
+
+signoff-release: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -385,6 +396,9 @@ include model/model.mk
 # Equivalence of RTL variants with the design (outside CI)
 include scripts/variants.mk
 
+# Release 1.1, the serialize ECO on the routed layout
+include eco/serialize/serialize.mk
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
@@ -400,5 +414,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff picture \
+.PHONY: placed-check equivalence signoff signoff-release signoff-early signoff-bench sim floorplan-check ci handoff \
+	handoff-release picture \
 	$(HANDOFF_CHECKS)

@@ -1,0 +1,131 @@
+# Release 1.1: the serialize control as an ECO on the routed layout of
+# release 1.0.1 (included by the Makefile, whose folders, libraries and tool
+# commands it uses)
+#
+#   make serialize            the ECO layout to GDS
+#   make serialize-signoff    sign-off of banting_disp_serialize, then the own checks on the ECO layout
+#   make serialize-handoff    the hand-off views of the ECO layout
+#   make serialize-bench      every run of the 1.1 design file in Verilator
+
+SER_DIR := build/serialize
+SER_PATCH := eco/serialize/rtl.patch
+SER_TB_PATCH := eco/serialize/tb.patch
+SER_RTL_FILES = $(addprefix $(SER_DIR)/,$(RTL_FILES))
+SER_TB_FILES = $(addprefix $(SER_DIR)/,$(TB_FILES))
+SER_SYNTH_DIR := $(SER_DIR)/synth
+SER_RESULTS := $(PNR_DIR)/results/asap7/banting_disp/serialize
+SER_ECO_DIR := $(SER_DIR)/eco
+SER_CONFIG := signoff/banting_disp_serialize.toml
+
+# Patched copies of the RTL and the testbench; patch fails when its lines are gone
+$(SER_DIR)/sources.sha256: FORCE
+	$(call digest,$(SER_PATCH) $(wildcard $(SER_TB_PATCH)) $(RTL_FILES) $(TB_FILES) models/*.sv,)
+
+$(SER_DIR)/rtl.f: $(SER_DIR)/sources.sha256
+	rm -rf $(SER_DIR)/rtl $(SER_DIR)/tb $(SER_DIR)/models && mkdir -p $(SER_DIR)/rtl $(SER_DIR)/tb
+	cp $(RTL_FILES) $(SER_DIR)/rtl/
+	cp -r tb/. $(SER_DIR)/tb/
+	cp -r models $(SER_DIR)/models
+	patch -s -p1 -d $(SER_DIR) < $(SER_PATCH)
+	if [ -f $(SER_TB_PATCH) ]; then patch -s -p1 -d $(SER_DIR) < $(SER_TB_PATCH); fi
+	printf '%s\n' $(SER_RTL_FILES) > $@
+
+# Synthesis of the patched RTL with the design's own script and constraints
+$(SER_SYNTH_DIR)/inputs.sha256: FORCE | $(SER_DIR)/rtl.f $(PLATFORM_DIR)/config.mk
+	$(call digest,$(SER_DIR)/rtl.f $(SER_RTL_FILES) tools/synth.tcl $(SDC_FILES) $(TECH_LEF),$(NUM_CORES) $(DONT_USE_CELLS) $(TOOL_VERSIONS))
+
+$(SER_SYNTH_DIR)/banting_disp.v: $(SER_SYNTH_DIR)/inputs.sha256
+	rm -rf $(SER_SYNTH_DIR)/stages
+	$(SYNTHESIZE) $(SER_SYNTH_DIR) $(PLATFORM_DIR) constraints/layout.sdc $(SER_RTL_FILES) \
+		> $(SER_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SER_SYNTH_DIR)/synth.log; exit 1; }
+	tclsh scripts/cell_report.tcl $@ | tee $(SER_SYNTH_DIR)/cells.txt
+
+# The gate-level patch, found on the routed netlist of the release and checked
+# by simulation against the patched RTL's synthesis
+SER_LIBERTY = $(filter-out %fakeregfile_64x64.lib %fakeram_256x64.lib,$(SLOW_LIBS))
+
+$(SER_ECO_DIR)/patch.sha256: FORCE | $(SER_SYNTH_DIR)/banting_disp.v $(RESULTS)/6_final.gds
+	$(call digest,$(RESULTS)/6_final.v $(SER_SYNTH_DIR)/banting_disp.v eco/serialize/eco_patch.py \
+		eco/serialize/netlist_sim.py,)
+
+$(SER_ECO_DIR)/edits.tcl: $(SER_ECO_DIR)/patch.sha256
+	python3 eco/serialize/eco_patch.py --routed $(RESULTS)/6_final.v --synth $(SER_SYNTH_DIR)/banting_disp.v \
+		--liberty $(SER_LIBERTY) --edits $@ --report $(SER_ECO_DIR)/patch.txt
+
+# Edits, placement of the new cells and incremental routing on the release's
+# final database; then the release's own ECO stage repairs what timing at both
+# corners still finds broken
+$(SER_ECO_DIR)/edit.sha256: FORCE | $(SER_ECO_DIR)/edits.tcl
+	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv $(SER_ECO_DIR)/edits.tcl eco/serialize/eco.tcl,$(FLOW_WORDS))
+
+$(SER_RESULTS)/5_edited.odb: $(SER_ECO_DIR)/edit.sha256
+	mkdir -p $(SER_RESULTS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$@ ECO_EDITS=$(SER_ECO_DIR)/edits.tcl \
+		SCAN_CHAINS_IN=$(RESULTS)/scan_chains.tsv SCAN_CHAINS_OUT=$(SER_RESULTS)/scan_chains.tsv \
+		FILL_CELLS='$(ECO_FILL_CELLS)' $(LAYOUT_SHELL) eco/serialize/eco.tcl > $(SER_ECO_DIR)/edit.log 2>&1 \
+		|| { tail -20 $(SER_ECO_DIR)/edit.log; exit 1; }
+	grep '^eco:' $(SER_ECO_DIR)/edit.log
+
+$(SER_ECO_DIR)/repair.sha256: FORCE | $(SER_RESULTS)/5_edited.odb
+	$(call digest,$(SER_RESULTS)/5_edited.odb $(RESULTS)/5_route.sdc flow/scripts/eco.tcl,$(FLOW_WORDS))
+
+$(SER_RESULTS)/5_route.odb: $(SER_ECO_DIR)/repair.sha256
+	rm -f $(SER_RESULTS)/5_route_eco.odb
+	ECO_IN=$(SER_RESULTS)/5_edited.odb ECO_OUT=$(SER_RESULTS)/5_route_eco.odb SDC_FILE=$(RESULTS)/5_route.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=5 \
+		FILL_CELLS='$(ECO_FILL_CELLS)' $(LAYOUT_SHELL) flow/scripts/eco.tcl > $(SER_ECO_DIR)/repair.log 2>&1 \
+		|| { tail -20 $(SER_ECO_DIR)/repair.log; exit 1; }
+	grep '^eco:' $(SER_ECO_DIR)/repair.log
+	if [ -f $(SER_RESULTS)/5_route_eco.odb ]; then mv $(SER_RESULTS)/5_route_eco.odb $@; \
+	else cp $(SER_RESULTS)/5_edited.odb $@; fi
+	cp $(RESULTS)/5_route.sdc $(SER_RESULTS)/5_route.sdc
+
+# Final database, reports and the merged GDS, by the flow's own last stages
+$(SER_ECO_DIR)/final.sha256: FORCE | $(SER_RESULTS)/5_route.odb
+	$(call digest,$(SER_RESULTS)/5_route.odb $(SER_RESULTS)/5_route.sdc flow/config.mk,$(FLOW_WORDS))
+
+$(SER_RESULTS)/6_final.gds: $(SER_ECO_DIR)/final.sha256
+	$(ORFS) FLOW_VARIANT=serialize do-finish do-gds
+
+serialize: $(SER_RESULTS)/6_final.gds
+
+.PHONY: serialize
+
+# Sign-off of the ECO configuration, then the own checks on the ECO layout.
+# The checks take the ECO's files through their input variables, and -o keeps
+# make from building the release's final stage for a path that is not its own.
+SER_CHECKS := check-reset-paths check-layers check-routing check-clocks check-scan check-idle-power check-vt
+SER_CHECK_VARS = CHECKS_DIR=$(SER_DIR)/checks FINAL_NETLIST=$(SER_RESULTS)/6_final.v \
+	FINAL_ODB=$(SER_RESULTS)/6_final.odb FINAL_SPEF=$(SER_RESULTS)/6_final.spef \
+	FINAL_GDS=$(SER_RESULTS)/6_final.gds SCAN_CHAINS=$(SER_RESULTS)/scan_chains.tsv \
+	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v
+
+serialize-signoff: $(SER_RESULTS)/6_final.gds $(MACRO_VIEWS)
+	status=0; \
+	signoff run $(SER_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_serialize || status=1; \
+	for check in $(SER_CHECKS) serialize-equivalence; do \
+		$(MAKE) --no-print-directory -o $(SER_RESULTS)/6_final.gds $$check $(SER_CHECK_VARS) \
+			|| { status=1; echo "FAILED: $$check (serialize)"; }; \
+	done; \
+	exit $$status
+
+# Equivalence of the ECO netlist with the patched RTL, with scan held off
+SER_EQUIV_DIR := $(SER_DIR)/equivalence
+
+serialize-equivalence: $(SER_RESULTS)/6_final.gds
+	rm -rf $(SER_EQUIV_DIR) && mkdir -p $(SER_EQUIV_DIR)/ref $(SER_EQUIV_DIR)/net
+	$(call equivalence_reference,$(SER_EQUIV_DIR)/ref/ref.v) > $(SER_EQUIV_DIR)/reference.log 2>&1
+	tclsh scripts/drop_output.tcl scan_out $(SER_RESULTS)/6_final.v $(SER_EQUIV_DIR)/net/final.v
+	cp -r $(SER_SYNTH_DIR)/stages $(SER_EQUIV_DIR)/stages
+	$(call equivalence_check,$(SER_EQUIV_DIR),net/final.v) > $(SER_EQUIV_DIR)/run.log 2>&1 \
+		|| { tail -20 $(SER_EQUIV_DIR)/run.log; exit 1; }
+	tail -1 $(SER_EQUIV_DIR)/run.log | tee $(SER_EQUIV_DIR)/passed
+
+serialize-equivalence: RTL_FILES = $(SER_RTL_FILES)
+
+# Hand-off views of the ECO layout, in a folder of their own
+serialize-handoff: $(SER_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -o $(SER_RESULTS)/6_final.gds handoff-release RESULTS=$(SER_RESULTS) \
+		HANDOFF_DIR=build/handoff_serialize HANDOFF_SIGNOFF=$(CI_DIR)/signoff_serialize
+
+.PHONY: serialize-signoff serialize-equivalence serialize-handoff
