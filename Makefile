@@ -374,8 +374,11 @@ sim: bench-verilator bench-simulator
 CI_STEPS := signoff-bench tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
 
 # Floorplan and scan targets, with the flow's variables in the environment
-floorplan-check: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+FLOORPLAN_CHECK_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
+FLOORPLAN_CHECK_LOG ?= check_floorplan
+
+floorplan-check: $(FLOORPLAN_CHECK_DESIGN)
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
 		FLOORPLAN_CHECK_DESIGN=$<
 
 # Own checks of the final layout, and the protocol models (both outside CI)

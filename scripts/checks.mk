@@ -8,6 +8,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_GDS ?= $(RESULTS)/6_final.gds
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
 CHECK_SDC := constraints/func.sdc
 TYPICAL_LIBS = $(call corner_libs,TT)
@@ -111,7 +112,7 @@ check-reset-paths: $(RESET_NETLIST)
 	grep -q '^PASS: reset paths' $(RESET_DIR)/check.log
 
 # No shape on the removed layers in the final GDS
-check-layers: $(RESULTS)/6_final.gds
+check-layers: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds_layers.py $<
 
 # Threshold voltage mix of the final netlist, with the repair and tree cells
