@@ -388,6 +388,9 @@ include model/model.mk
 # Equivalence of RTL variants with the design (outside CI)
 include scripts/variants.mk
 
+# Own checks on damaged inputs (outside CI, after make and make handoff)
+include scripts/cases.mk
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \

@@ -119,6 +119,7 @@ versions and which one runs each step.
 | `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
 | `make prove-variants` | Each patched RTL copy in `tests/cases/variants`, synthesized and checked for equivalence with the design (outside CI) |
+| `make check-cases` | Each own check on a damaged copy of its input, made by the recipes in `tests/cases`. It passes only when every check fails with its expected failure line (outside CI, after `make` and `make handoff`) |
 
 ## Layout of the repository
 
@@ -131,6 +132,7 @@ versions and which one runs each step.
 | `flow/` | Flow settings and the floorplan, grid, pin, scan and clock scripts |
 | `scripts/` | Technology derivation and the project's own checks |
 | `tools/` | Everything that names the team's tools |
+| `tests/cases/` | The project's own test inputs: RTL variants and the damage recipes of the own checks |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `model/` | Murphi models of the ring crossing and the dispatch and flush protocol |
 | `doc/` | Specification, interface, floorplan, design review, integration notes |
