@@ -29,6 +29,17 @@ def shape(key, seed):
         bit = int(match.group(3))
         value = sum(1 << case for case, pick in enumerate(picks) if pick == bit)
         return ~value & MASK
+    match = re.match(r'register:u_former\.rules_q\[\d+\]\[(\d+)\]:QN', key)
+    if match and seed % 2 == 0:
+        # even seeds: few valid, microcoded or group-ending slots, so that
+        # runs reach the last candidates
+        chance = {0: 2, 4: 2, 5: 4, 6: 4}.get(int(match.group(1)) % 7)
+        if chance:
+            generator = random.Random(f'{seed}:{key}')
+            value = MASK
+            for _ in range(chance):
+                value &= generator.getrandbits(WIDTH)
+            return ~value & MASK
     match = re.match(r'register:u_ring\.cmd_addr\[(\d+)\]:QN', key)
     if match and int(match.group(1)) >= 1:
         generator = random.Random(f'{seed}:{key}')
@@ -75,11 +86,12 @@ def former(head, oldest, row_valid, rules):
     store = [plain[c] and kind[c] == CLASS_STORE for c in range(LANES)]
     fixed = [int(plain[c] and kind[c] == 0) + int(cracked[c]) for c in range(LANES)]
     ops = [(2 if cracked[c] else 1) if plain[c] else 0 for c in range(LANES)]
-    fits, in_run = [], []
+    fits, in_run, closed_before = [], [], []
     ops_sum = load_sum = store_sum = fixed_sum = 0
     closed = False
     run = True
     for c in range(LANES):
+        closed_before.append(closed)
         if not valid[c]:
             fit = avail[c] and not closed
         elif micro[c]:
@@ -98,7 +110,8 @@ def former(head, oldest, row_valid, rules):
         store_sum = 3 if store_sum == 3 else store_sum + store[c]
         fixed_sum = 7 if fixed_sum > 5 else (fixed_sum + fixed[c]) & 7
         closed = closed or branch[c] or ending[c]
-    return {'plain': plain, 'fits': fits, 'run': in_run}
+    return {'plain': plain, 'fits': fits, 'run': in_run, 'closed': closed_before,
+            'runplain': [in_run[c] and plain[c] for c in range(LANES)]}
 
 
 def targets(routed, value):
@@ -228,8 +241,12 @@ def build(routed, points):
     keep, cut = {}, {}
     done = set()
     for c in range(1, LANES):
-        for kind in ('fits', 'run'):
-            for net, polarity in roots(points.get(f'{kind}{c}', [])):
+        for kind in ('closed', 'fits', 'run', 'runplain'):
+            hits = roots(points.get(f'{kind}{c}', []))
+            if kind == 'closed':
+                # closed_before[c] gains the term, so it takes an OR
+                hits = [(net, 1 - polarity) for net, polarity in hits]
+            for net, polarity in hits:
                 if net in done:
                     continue
                 done.add(net)
@@ -379,7 +396,7 @@ def main():
     patched = Netlist(args.routed, library)
     apply(patched, patch)
     synth = Netlist(args.synth, library)
-    failures = check(patched, synth, seeds=(1, 2, 3, 4, 5))
+    failures = check(patched, synth, seeds=(1, 2, 3, 4, 5, 6, 7, 8))
 
     report = [f'cells added {len(patch.cells)}, nets cut {len(patch.cuts)}, pins rewired {len(patch.rewires)}']
     for name in sorted(points):
