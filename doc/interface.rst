@@ -1636,6 +1636,42 @@ the whole routine runs again. The back end sends no finish report for a
 discarded group after F. A report that arrives in F for a discarded group is
 ignored.
 
+Outputs without valid
+---------------------
+
+An output has a defined value in every cycle, also while its valid is low, and
+the testbench checks it in every cycle. The output registers load only with
+their valid, so they hold between transfers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Output
+     - While its valid is low
+   * - ``rename_tag``, ``rename_slot_valid``, ``rename_op``
+     - The last group shown with ``rename_valid``. A group that a flush removes
+       on its way to the port is never loaded
+   * - ``commit_tag``, ``commit_record``
+     - The last group that committed
+   * - ``ring_out_data``
+     - The last beat sent with ``ring_out_valid``
+
+These registers have no reset, so they are unknown until their first transfer
+after power-up. The first clock edge that a reset reaches can still load them,
+with the group in the crossbar stage, the oldest group's commit or the ring
+beat on its way out, while the same edge clears the valid. From then on they
+hold that value. For example, when the first edge of a core reset finds a
+group in the crossbar stage, ``rename_tag`` takes that group's tag, although the
+group never appears on the port.
+
+``fetch_ready`` has no valid of its own. It is meaningful in every cycle,
+whether ``fetch_valid`` is high or not. The block ignores ``fetch_addr``,
+``fetch_slot_valid``, ``fetch_instr`` and ``fetch_predecode`` without
+``fetch_valid``, a finish report's tag and slot without its ``finish_valid``
+bit, ``flush_tag`` without ``flush_valid`` and ``ring_in_data`` without
+``ring_in_valid``.
+
 Where requests meet
 -------------------
 
