@@ -510,6 +510,100 @@ When the block is idle, only the gates, the activity flags, the credit counter a
 the synchronizers are clocked. The credit counter stays ungated because rename can
 return credits at any time.
 
+Stop and wake counts
+~~~~~~~~~~~~~~~~~~~~
+
+A unit is idle from the first cycle in which its activity term is low. The
+fetch, pipe and completion table terms look one cycle ahead and reach the gate
+through a flag register, so these gates give one more edge after their unit
+goes idle. The sequencer, ring core and ring terms come from registers and act
+in the same cycle, so these gates close in the first idle cycle. In the tables,
+cycle n begins at clock edge n, and a transfer in cycle t is taken at edge
+t + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - Gate
+     - Activity term
+     - Edges after idle
+     - First edge after idle
+   * - ``u_cg_fetch``
+     - A fetch group held after this cycle, or a transfer in it
+     - 1
+     - t + 1 for ``fetch_valid`` or ``flush_valid`` in cycle t
+   * - ``u_cg_pipe``
+     - Fetch activity, a pick, or a group in the crossbar stage
+     - 1
+     - t + 2 after a fetch transfer in t, t + 1 for a flush in t
+   * - ``u_cg_seq``
+     - Pipe activity (through its flag), or the sequencer reading its line,
+       holding groups or serving a ring request to the store
+     - 1 after the pipe, 0 after the sequencer
+     - t + 2 after a fetch transfer, or the edge that ends the first cycle of
+       a ring request to the store
+   * - ``u_cg_gct``
+     - Groups in flight, a commit, a record write or a dispatch, or pipe
+       activity (through its flag)
+     - 1
+     - t + 2 after a fetch transfer
+   * - ``u_cg_ringcore``
+     - Core side of the ring station away from its idle state, its request
+       seen, or its reset
+     - 0
+     - The edge that ends the first cycle in which the synchronized request is
+       high
+   * - ``u_cg_ring``
+     - A beat in the port register, ``ring_out_valid``, a frame under way, the
+       FIFO, a response or the handshake
+     - 0
+     - ``ring_clk`` edge u + 1 for ``ring_in_valid`` in ring cycle u
+
+Every gate is open during its domain's reset and for 3 edges after the
+synchronized reset is released.
+
+A fetch group transferred in cycle t is written at edge t + 2 and read into the
+rows at edge t + 4, so the pipe gate runs 2 edges before its first work. The
+completion table is first needed at the pick, t + 4 at the earliest. Finish
+reports and flushes name groups in flight, while the table is already busy. A
+flush with nothing in flight opens the fetch and pipe gates for its own edge
+only. Credits need no gate, because the credit counter runs on ``clk``.
+
+At the ports, a burst of fetch groups after idle, with its first transfer in
+cycle t, its last group on the rename port in cycle R and its last commit in
+cycle C, gives these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Gate
+     - First edge
+     - Last edge
+     - Closed from edge
+   * - ``u_cg_fetch``
+     - t + 1
+     - R - 1
+     - R
+   * - ``u_cg_pipe``, ``u_cg_seq``
+     - t + 2
+     - R + 1
+     - R + 2
+   * - ``u_cg_gct``
+     - t + 2
+     - max(C + 2, R + 1)
+     - max(C + 3, R + 2)
+
+The fetch gate's last edge is the one that ends the pick that empties the
+buffer. When a group closes in the middle of the last fetch group, the head
+passes the invalid slots after it only at a later cycle with a credit and a
+free entry, and the buffer empties then. A fetch group with no valid slot,
+transferred in cycle t, gives the fetch gate edges t + 1 and t + 2 and the pipe,
+sequencer and completion table gates edge t + 2. On the ring, the last edge of
+``u_cg_ring`` ends the last cycle of ``ring_out_valid``, and the ring core gate
+has closed before the first beat of the response leaves.
+
 SLVT cells are kept to the group-rule loop and the worst paths. Each SLVT cell
 leaks about ten times as much as the same cell in LVT (INVx1 at TT in the kit's
 Liberty), and at most 25% of the cells may be SLVT.
@@ -887,6 +981,9 @@ measure:
 - pin sides
 - clock insertion delay at the port registers, and the macro clocks' lead over
   their driving registers
+- the root clock gates' edges against the counts of `Stop and wake counts`_,
+  on the RTL and on the synthesized and final netlists (``make
+  check-gate-enables``)
 
 Status
 ------

@@ -120,3 +120,35 @@ check-vt: $(FINAL_NETLIST)
 	tclsh scripts/cell_report.tcl $< | tee $(CHECKS_DIR)/vt.txt
 
 .PHONY: check-vt check-scan check-idle-power check-clocks check-routing check-layers check-reset-paths
+
+# Root clock gates against the stop and wake counts of the specification, on
+# the RTL and on both netlists. GATE_RTL and the netlist variables take a
+# variant's files.
+GATE_DIR := $(CHECKS_DIR)/gates
+GATE_RTL ?= $(RTL_FILES)
+GATE_SYNTH_NETLIST ?= $(SYNTH_DIR)/banting_disp.v
+GATE_FINAL_NETLIST ?= $(FINAL_NETLIST)
+GATE_DESIGNS ?= rtl synth final
+
+check-gate-enables: $(CELL_DIR)/models.f $(TB_DIR)/files.f
+	rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	printf '%s\n' $(TB_DIR)/kit_cells_lvt.v models/*.sv $(GATE_RTL) tb/gates/gate_enable_tb.sv > $(GATE_DIR)/rtl.f
+	for design in synth final; do \
+		netlist=$$([ $$design = synth ] && echo $(GATE_SYNTH_NETLIST) || echo $(GATE_FINAL_NETLIST)); \
+		{ echo +define+GATE_NETLIST; cat $(CELL_DIR)/models.f; realpath models/*.sv; \
+			realpath -q $$netlist || echo $$netlist; echo tb/gates/gate_enable_tb.sv; } > $(GATE_DIR)/$$design.f; \
+	done
+	failed=0; \
+	for design in $(GATE_DESIGNS); do \
+		$(call simulate,$(GATE_DIR)/$$design.f,gate_enable_tb,1,) > $(GATE_DIR)/$$design.log 2>&1 || true; \
+		if grep -q '^GATE PASS' $(GATE_DIR)/$$design.log; then \
+			echo "PASS $$design: $$(grep -m 1 '^GATE [0-9]' $(GATE_DIR)/$$design.log)"; \
+		else \
+			failed=$$((failed + 1)); \
+			echo "FAIL $$design: $$(grep -m 1 '^GATE [0-9]' $(GATE_DIR)/$$design.log || echo 'no summary line')"; \
+			grep -m 8 -E '^GATE MISS|rror' $(GATE_DIR)/$$design.log; \
+		fi; \
+	done | tee $(GATE_DIR)/summary.txt; \
+	! grep -q '^FAIL' $(GATE_DIR)/summary.txt
+
+.PHONY: check-gate-enables

@@ -114,6 +114,7 @@ versions and which one runs each step.
 | `make sim` | The testbench in Verilator and in the simulator |
 | `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
+| `make check-gate-enables` | The root clock gates' edges against the stop and wake counts of the specification, on the RTL and on the synthesized and final netlists |
 | `make check-scan check-idle-power check-clocks check-routing check-layers check-vt` | The project's own checks of the final layout |
 | `make cells-by-unit` | Cells of each module, from a synthesis that keeps the hierarchy |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
