@@ -4,7 +4,9 @@ Surviving mutants and the flush compare
 Sign-off's testbench items (``make signoff-bench``) ran on 50e0ff1 and passed
 as in the recorded pass: every run of the bench, lines and branches at 100%
 (1,075 and 408), and 27 of 30 mutants over all modules and 17 of 20 in control
-logic caught. Six mutants survived, the same six as before::
+logic caught. Six mutants survived, the same six as before. The testbench's
+held-output checks of f4940b3 left these figures and survivors as they were
+(`Held outputs and the gate check`_)::
 
    note: survivor 6 (all): rtl/op_crossbar.sv:129: 'has_branch | (group_slot_valid[j] & (group_ops[100*j + OP_CLASS +: 3] == CLASS_BRANCH))' stuck at 0, in the logic of u_crossbar.has_branch
    note: survivor 15 (all): rtl/activity_ctrl.sv:58: '!rst_n' stuck at 1 in '!rst_n | hold_q[2]', in the logic of u_activity.hold
@@ -89,6 +91,89 @@ harness showed 40 differences in the rules run for mutant 3 (``in_run[1]``
 stuck at 0), which the bench catches. The harness is not committed, because it
 is built on sign-off's own mutated netlist.
 
+Held outputs and the gate check
+-------------------------------
+
+Sign-off counts an output in every cycle, valid or not. The testbench now
+checks that ``rename_tag``, ``rename_slot_valid``, ``rename_op``,
+``commit_tag``, ``commit_record`` and ``ring_out_data`` keep last cycle's value
+whenever their valid is low, in every cycle of every run, except the cycle after
+a reset edge (*Banting-disp interface*, Outputs without valid). We saw the check
+fail on three RTL copies that load these registers in every cycle: the rename
+copy failed all 12 runs (``rename port changed with rename_valid low``), the
+commit copy each of the three runs we gave it (workload, latency, rules), and
+the ring copy all 12 (``ring_out_data changed to b32c with ring_out_valid low,
+held ec71``).
+
+We then looked at the two survivors that might change an output only while it
+is not valid:
+
+- Mutant 19 never reaches an output. The record memory takes
+  ``write_record_q`` only with ``write_q``, which is high exactly in the cycle
+  after a dispatch, when the register still holds the dispatched record. The
+  mutant clears bit 212 one cycle later. The record on ``commit_record`` comes
+  from the memory, so no output differs in any cycle.
+- Mutant 91 never reaches an output either. With candidate 0 left out of
+  ``in_run[1]``, candidates behind a candidate 0 that does not fit join the run.
+  A lane pick needs candidate 0 to fit, so the run only matters in a sequencer
+  pick, where the microcoded instruction at the head never fits. The crossbar
+  then registers the wrong slot selects, but it sends the sequencer's
+  operations and slot bits while ``seq_q`` is set, and the next pick loads the
+  selects and ``seq_q`` together. The rename registers load only with
+  ``group_valid``, so they hold through all of it.
+
+Both patched copies (``former_fits0_dropped.patch``, ``gct_record_hold.patch``)
+pass all 12 runs in the simulator with the held checks. No legal stimulus can
+show either mutant at the ports. What they change is a register that nothing
+reads in those cycles, the crossbar's select registers for 91 and the memory's
+write data while it is not written for 19.
+
+Mutants 15, 109 and 94 change only when the clocks run, which the testbench
+under sign-off cannot see, since it may not reach inside the block. The own
+gate check (``make check-gate-enables``, *Banting-disp specification*, section
+"Stop and wake counts") watches the six root gates' outputs and fails on both
+variants. It ran on the RTL and on each netlist in 1 to 2 s of simulation, 5 s
+for the target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Design
+     - RTL
+     - Synthesized netlist
+     - Final netlist
+   * - Design at this commit
+     - 76 checks, 0 misses
+     - 76 checks, 0 misses
+     - 76 checks, 0 misses
+   * - ``core_hold_stuck.patch`` (15, 109)
+     - 42 misses
+     - 42 misses
+     - not built (no layout of the variant)
+   * - ``ring_hold_inverted.patch`` (94)
+     - 5 misses
+     - 29 misses
+     - not built (no layout of the variant)
+
+The synthesized and final netlists are those of the release build. With the
+core hold stuck, all five core gates run in every cycle after reset::
+
+   GATE MISS u_cg_fetch: 200 edges from 63 to 263, the first at 63 (after reset)
+   GATE MISS u_cg_ringcore: 200 edges from 63 to 263, the first at 63 (after reset)
+
+With the ring hold inverted, the ring gate runs whenever the ring is idle::
+
+   GATE MISS u_cg_ring: 43 edges from 19 to 61, the first at 19 (gct last, no ring traffic)
+   GATE MISS u_cg_ring: 30 edges from 195 to 225, the first at 195 (full idle)
+
+In the variant's synthesized netlist the ring gate is also shut through the
+ring reset, because nothing in our bench drives ``ring_in_valid`` then. The ring
+registers stay unknown, the unknown request to the store keeps the sequencer
+and ring core gates open, and no ring access gets an answer. In the RTL copy
+the same accesses are answered. We did not look further into that difference,
+since both fail the check.
+
 The GCT record bit
 ------------------
 
@@ -169,18 +254,22 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - First run
      - Final run
+     - Held checks (f4940b3)
    * - Bench runs
+     - 16 of 16
      - 16 of 16
      - 16 of 16
    * - Lines, branches
      - 100%, 100%
      - 100%, 100%
+     - 100%, 100%
    * - Mutants caught (all, control)
+     - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
 
@@ -188,11 +277,22 @@ Results
 testbench did not change. These runs are not in ``runs/runs.csv``, whose
 columns are those of a layout.
 
+The third column is ``signoff run signoff/banting_disp.toml --only
+lock,design,bench,coverage,mutants`` on f4940b3, with its own out folder. It
+passed all five items (bench 778 s, coverage 859 s, mutants 958 s, 16 min in
+all) and named the same six survivors, with 2 mutants of the full draw and 1 of
+the control draw proved equivalent and replaced, as before. The later commits
+change only documents and the own gate check. With the held checks the 12 runs
+take 13.3 s together in Verilator and 23.2 s in the simulator, and all pass.
+
 Open
 ----
 
 All six survivors stay, and the final sign-off run, on the same RTL and
-testbench, names the same six. Mutants 15, 109 and 19 change only what a memory
+testbench, names the same six, as does the run with the held checks. Mutants
+15, 109 and 94 are caught by the own gate check, which sign-off does not count,
+because its testbench may not look inside the block. Mutants 19 and 91 change
+no output in any cycle, valid or not. Mutants 15, 109 and 19 change only what a memory
 takes while it is not written, and the equivalence checker compares those pins
 anyway. Mutants 91 and 94 need a longer search or hints, and the kept-entry
 compare needs the bound on the groups in flight as an invariant. Mutant 6 is a
