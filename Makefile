@@ -346,7 +346,7 @@ views: $(MACRO_VIEWS)
 # The sign-off command, then the project's own checks of what it does not
 # measure. Every step runs, and any failure fails the target.
 OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check-clocks check-scan \
-	check-idle-power check-vt
+	check-idle-power check-vt check-gate-enables
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
@@ -369,9 +369,11 @@ include tools/sim.mk
 
 sim: bench-verilator bench-simulator
 
-# The checks of every landing, in order. Every step runs, so that one
-# failure does not hide the others. A step that needs a failed one fails too.
-CI_STEPS := signoff-bench tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
+# The checks of every landing. The testbench under sign-off runs beside the
+# layout steps, which run in order. Every step runs, so that one failure does
+# not hide the others. A step that needs a failed one fails too.
+CI_BENCH := signoff-bench
+CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
 
 # Floorplan and scan targets, with the flow's variables in the environment
 FLOORPLAN_CHECK_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
@@ -393,17 +395,28 @@ include scripts/cases.mk
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory $(CI_BENCH) > $(CI_DIR)/$(CI_BENCH).log 2>&1; \
+		echo $$? > $(CI_DIR)/$(CI_BENCH).status ) & \
+	bench=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
+		begin=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); echo "passed: $$step ($$(( $$(date +%s) - start )) s)"; \
+			passed=$$((passed + 1)); echo "passed: $$step ($$(( $$(date +%s) - begin )) s)"; \
 		else \
 			failed=$$((failed + 1)); echo "FAILED: $$step, last lines of $(CI_DIR)/$$step.log:"; \
 			tail -30 $(CI_DIR)/$$step.log; \
 		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	wait $$bench; \
+	if [ "$$(cat $(CI_DIR)/$(CI_BENCH).status 2>/dev/null)" = 0 ]; then \
+		passed=$$((passed + 1)); echo "passed: $(CI_BENCH) ($$(( $$(date +%s) - start )) s from the start)"; \
+	else \
+		failed=$$((failed + 1)); echo "FAILED: $(CI_BENCH), last lines of $(CI_DIR)/$(CI_BENCH).log:"; \
+		tail -30 $(CI_DIR)/$(CI_BENCH).log; \
+	fi; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 .PHONY: placed-check equivalence signoff signoff-early signoff-bench sim floorplan-check ci handoff picture \

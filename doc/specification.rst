@@ -721,8 +721,8 @@ The margin at FF is only 7 to 32 ps before derates, which is why hold at FF and 
 to all 16 macros is checked after the tree, with the count of cells that hold
 repair adds.
 
-Group-rule loop
-~~~~~~~~~~~~~~~
+Group-rule loop timing
+~~~~~~~~~~~~~~~~~~~~~~
 
 Between two flops of the loop, the period less 33 ps of uncertainty, about 25 ps
 of setup and about 15 ps of derate on the divergent clock branches leaves 1,038 ps.
