@@ -10,14 +10,15 @@ synth = "build/serialize/synth/banting_disp.v"
 def = "build/pnr/results/asap7/banting_disp/serialize/6_final.def"
 gds = "build/pnr/results/asap7/banting_disp/serialize/6_final.gds"
 
-# The ECO starts from the final layout of release 1.0.1. Fill is not counted
-# by the placement item, so the fill that the ECO takes out and puts back
-# around the new cells needs no entry.
+# The ECO starts from the final layout of release 1.0.1. The kept items judge
+# start cells only: the cells that the patch adds (eco_serialize_*, and the
+# register u_ring.serialize_q) change none of them, so no except entry is
+# needed, and sign-off refuses an entry that matches no change. Fill is not
+# counted either, so the fill that the ECO takes out and puts back around the
+# new cells needs no entry.
 [frozen]
 start = "build/pnr/results/asap7/banting_disp/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco_serialize_*", "u_ring.serialize_q*"]
-reason = "the cells that the gate-level patch adds (eco_serialize_*, named by group: loop, ring and core) and the new register u_ring.serialize_q; no start cell is removed or moved, and no port, pin or outline changes"
 
 # Goals of the ECO, from the patch as planned: 73 cells (the new flop, 34
 # gates in the loop, 8 on the ring side and 30 on the core side) and up to

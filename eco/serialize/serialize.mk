@@ -53,8 +53,8 @@ $(SER_ECO_DIR)/edits.tcl: $(SER_ECO_DIR)/patch.sha256
 		--liberty $(SER_LIBERTY) --edits $@ --report $(SER_ECO_DIR)/patch.txt
 
 # Edits, placement of the new cells and incremental routing on the release's
-# final database; then the release's own ECO stage repairs what timing at both
-# corners still finds broken
+# final database; then a repair at both corners that may touch only the new
+# cells and their nets
 $(SER_ECO_DIR)/edit.sha256: FORCE | $(SER_ECO_DIR)/edits.tcl
 	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv $(SER_ECO_DIR)/edits.tcl eco/serialize/eco.tcl,$(FLOW_WORDS))
 
@@ -67,13 +67,14 @@ $(SER_RESULTS)/5_edited.odb: $(SER_ECO_DIR)/edit.sha256
 	grep '^eco:' $(SER_ECO_DIR)/edit.log
 
 $(SER_ECO_DIR)/repair.sha256: FORCE | $(SER_RESULTS)/5_edited.odb
-	$(call digest,$(SER_RESULTS)/5_edited.odb $(RESULTS)/5_route.sdc flow/scripts/eco.tcl,$(FLOW_WORDS))
+	$(call digest,$(SER_RESULTS)/5_edited.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_final.def eco/serialize/repair.tcl,$(FLOW_WORDS))
 
 $(SER_RESULTS)/5_route.odb: $(SER_ECO_DIR)/repair.sha256
 	rm -f $(SER_RESULTS)/5_route_eco.odb
 	ECO_IN=$(SER_RESULTS)/5_edited.odb ECO_OUT=$(SER_RESULTS)/5_route_eco.odb SDC_FILE=$(RESULTS)/5_route.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=5 \
-		FILL_CELLS='$(ECO_FILL_CELLS)' $(LAYOUT_SHELL) flow/scripts/eco.tcl > $(SER_ECO_DIR)/repair.log 2>&1 \
+		START_DEF=$(RESULTS)/6_final.def FILL_CELLS='$(ECO_FILL_CELLS)' \
+		$(LAYOUT_SHELL) eco/serialize/repair.tcl > $(SER_ECO_DIR)/repair.log 2>&1 \
 		|| { tail -20 $(SER_ECO_DIR)/repair.log; exit 1; }
 	grep '^eco:' $(SER_ECO_DIR)/repair.log
 	if [ -f $(SER_RESULTS)/5_route_eco.odb ]; then mv $(SER_RESULTS)/5_route_eco.odb $@; \
