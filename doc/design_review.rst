@@ -439,3 +439,116 @@ west group) was reviewed once more in the same way and raised R31 to R35.
      - minor
      - Corrected in *Banting-disp floorplan*.
      - not applicable (text)
+
+Review of the serialize control (release 1.1)
+---------------------------------------------
+
+Release 1.1 adds ring register 1 and its ``serialize`` bit, made as an ECO on
+the routed layout of release 1.0.1. Before the RTL patch was written, one more
+review pass with no part in the change was given the requirements, the plan and
+the changed *Banting-disp interface* and *Banting-disp specification*. It
+worked the write against each reset, a flush and a routine, the loop's timing
+and the ECO's frozen items by hand from the documents and the released RTL, and
+simulated nothing. Its findings, with the fix and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - The specification applied the term after the run bits, which lie on
+       the loop's critical path and drive about a dozen loads each, and gave
+       it 15 to 20 ps at SS against the specification's own 30 to 35 ps for
+       one gate. The release had +33.9 ps of setup, with the loop within
+       2 ps of the worst path.
+     - serious
+     - The term enters as a closing flag in the RTL, off the critical path.
+       In the netlist each run, fits, closed and run-and-plain net of a
+       candidate gets one SLVT gate sized to its load, and the gates between
+       two patched nets keep reading the unpatched value, so no chain gathers
+       a gate at each stage. The specification gives the measured cost.
+     - Sign-off's slack item on the ECO layout, and the worst paths through
+       the new gates in the *Serialize ECO* run record
+   * - R37
+     - Copying the changed registers' fan-in cones from a new synthesis
+       would rebuild the whole loop, about 1,800 cells, remove start cells and
+       lose the loop's closure.
+     - serious
+     - A gate-level patch: the ring station's small changes by hand, and the
+       loop term on the nets that carry each candidate's flags, found by
+       simulating the routed netlist. The patch is checked against the
+       synthesis of the changed RTL by simulation and proved by the
+       equivalence item.
+     - Sign-off's equiv and frozen items, and the goals on cells added,
+       cells moved and nets rerouted
+   * - R38
+     - After a short core reset, the core side can take a register 1 write
+       once it is out of reset and before the ring side sees the reset, so a
+       write answered with status 1 can leave the register at 1, which the
+       interface's core reset row denied.
+     - moderate
+     - The row now says that a write answered with status 1 may or may not
+       have been done, the register holds 0 or the written value, and the
+       master reads it back.
+     - ``+test=ring`` of the 1.1 testbench (14 short core resets against a
+       write, either status accepted, then a read-back)
+   * - R39
+     - Clocked from ``u_cg_ringcore`` but placed beside the group former,
+       the new flop would need a long leaf wire or a new clock buffer, with
+       hold at risk (+7.2 ps at FF in the release).
+     - moderate
+     - The flop stands among the ring station's core-side flops, on their
+       clock leaf net. Its output is a register path with most of a cycle to
+       reach the loop.
+     - Sign-off's slack and clocks items on the ECO layout, and
+       ``make check-clocks`` on it
+   * - R40
+     - Stitching again by location with one more flop would change 14 of the
+       15 core chains. Inserting it by hand changes one chain's length and
+       its output inversion.
+     - moderate
+     - The ECO inserts the flop ahead of its nearest chain neighbour on the
+       same clock net and writes its own chain list.
+     - ``make check-scan`` on the ECO layout with that list
+   * - R41
+     - The [frozen] exceptions were not stated: the ECO removes and replaces
+       fill, and a repair could resize and move start cells.
+     - moderate
+     - Fill is not counted by the kept items, and the repair may resize and
+       buffer only the new cells and their nets, with every start cell and
+       every other net dont_touch. No start cell is changed, so no except
+       entry is needed.
+     - Sign-off's frozen item and the cells_moved goal of 0
+   * - R42
+     - No run tested the control, and the release's ring run writes register
+       1 and expects status 2, which is wrong for 1.1.
+     - moderate
+     - The 1.1 testbench patch adds the serialize phases to ``+test=ring``
+       and moves its bad-address case to the 1.1 register map.
+     - ``+test=ring`` of the 1.1 testbench, and its own runs
+       ``+test=serialize`` and ``+test=workload +serialize``
+   * - R43
+     - The effect point and the read rule held only until the next core
+       reset or write, and R was defined for any response.
+     - minor
+     - R is the header of a status-0 response, and both rules hold until the
+       next core reset or write to register 1.
+     - ``+test=ring`` of the 1.1 testbench
+   * - R44
+     - The specification counted three ``ring_clk`` edges as 27 ``clk``
+       cycles. The RTL needs four edges, at least 27 cycles.
+     - minor
+     - Corrected to four edges.
+     - not applicable (text)
+   * - R45
+     - "In the same way as a group-ending instruction" would set the
+       record's group-end bit on every serialized group.
+     - minor
+     - The term joins the closing flags and not ``ending[c]``, so the
+       group-end bit follows the group-ending instruction alone.
+     - The 1.1 testbench's record checks against the model

@@ -1896,7 +1896,10 @@ formed with the new value, until the next core reset or the next write to
 register 1. Groups shown earlier may have been formed with either value,
 because the core side takes the write some cycles before the response leaves.
 A read whose response header is on the ring after R returns the new value,
-with the same limits.
+with the same limits. In the same way, the groups shown after the header of a
+read's status-0 response were formed with the value that the read returns,
+until the next core reset or write, so a read settles the value after a write
+whose outcome is open.
 
 Where the write meets other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

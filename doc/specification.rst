@@ -997,7 +997,7 @@ start cell stays where it is:
 The patch is proved equal to the synthesis of the changed RTL, register by
 register, by the equivalence check. On the loop's worst endpoint the term costs
 about 25 ps at SS, from a patched ``in_run`` net to ``u_ibuf_ctrl.rows_used_q``
-(runs/eco_serialize.rst gives the figures of the run).
+(the *Serialize ECO* run record gives the figures of the run).
 
 The new flop is stitched by hand into the core scan chain of its nearest
 neighbour on the same clock net, ahead of that neighbour, so one chain grows by

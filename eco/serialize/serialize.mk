@@ -130,3 +130,33 @@ serialize-handoff: $(SER_RESULTS)/6_final.gds
 		HANDOFF_DIR=build/handoff_serialize HANDOFF_SIGNOFF=$(CI_DIR)/signoff_serialize
 
 .PHONY: serialize-signoff serialize-equivalence serialize-handoff
+
+# The 1.1 testbench in Verilator: every run of the 1.1 design file, then the
+# serialize phases alone and the workload with the control at 1
+SER_BENCH_DIR := $(SER_DIR)/bench
+SER_OWN_RUNS := +test=serialize,+test=workload +serialize
+
+$(SER_BENCH_DIR)/verilator/bench: $(SER_DIR)/rtl.f $(TB_DIR)/files.f
+	mkdir -p $(SER_BENCH_DIR)
+	$(TB_VERILATOR) --top-module banting_disp_tb $(TB_DIR)/kit_cells_lvt.v models/*.sv $(SER_RTL_FILES) \
+		$(SER_TB_FILES) --Mdir $(SER_BENCH_DIR)/verilator -o bench > $(SER_BENCH_DIR)/build.log 2>&1 \
+		|| { grep -m 10 '%Error' $(SER_BENCH_DIR)/build.log; exit 1; }
+
+serialize-bench: $(SER_BENCH_DIR)/verilator/bench
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		eco/serialize/design.json > $(SER_BENCH_DIR)/plusargs.txt
+	printf '%s\n' '$(SER_OWN_RUNS)' | tr ',' '\n' >> $(SER_BENCH_DIR)/plusargs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r plusargs; do \
+		number=$$((number + 1)); \
+		$(SER_BENCH_DIR)/verilator/bench $$plusargs +period_ns=$(TB_PERIOD_NS) > $(SER_BENCH_DIR)/run_$$number.log 2>&1 || true; \
+		if scripts/bench_verdict.sh $(SER_BENCH_DIR)/run_$$number.log "$$plusargs" > /dev/null; then \
+			passed=$$((passed + 1)); echo "PASS $$plusargs $$(grep -h '^FIGURE' $(SER_BENCH_DIR)/run_$$number.log | tr '\n' ' ')"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$plusargs $(SER_BENCH_DIR)/run_$$number.log"; \
+		fi; \
+	done < $(SER_BENCH_DIR)/plusargs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: serialize-bench
