@@ -1,0 +1,14 @@
+# eqcheck job of eco/serialize/serialize.mk, included from there
+
+CONTROL_ZERO_THREADS ?= 4
+CONTROL_ZERO_BUDGET_S ?= 1800
+
+# The release's final netlist against the ECO's with the control held at 0
+# and no ring request, from the reset, registers free
+# $(1) work folder, with both netlists in $(1)/in
+define control_zero_equivalence
+sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),$(realpath $(lib)),)|' -e 's|,\]|]|' \
+	-e 's|@THREADS@|$(CONTROL_ZERO_THREADS)|' -e 's|@BUDGET@|$(CONTROL_ZERO_BUDGET_S)|' \
+	tools/eqcheck_control_zero.yaml > $(1)/job.yaml && \
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+endef
