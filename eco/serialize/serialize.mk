@@ -160,3 +160,25 @@ serialize-bench: $(SER_BENCH_DIR)/verilator/bench
 	[ $$failed -eq 0 ]
 
 .PHONY: serialize-bench
+
+# An attempt to prove that the ECO netlist with the control held at 0 equals
+# the release's. Register 1 changes the ring's answers whatever the control
+# holds, so the ring input is held idle too. The flop goes and its QN net is
+# tied high, which is the control at 0. Outside make signoff: an undecided
+# proof is written down as undecided.
+include tools/serialize_tools.mk
+
+CONTROL_ZERO_DIR := $(SER_DIR)/control_zero
+
+serialize-control-zero: $(SER_RESULTS)/6_final.gds
+	rm -rf $(CONTROL_ZERO_DIR) && mkdir -p $(CONTROL_ZERO_DIR)/in
+	tclsh scripts/drop_output.tcl scan_out $(RESULTS)/6_final.v $(CONTROL_ZERO_DIR)/in/release.v
+	tclsh scripts/drop_output.tcl scan_out $(SER_RESULTS)/6_final.v $(CONTROL_ZERO_DIR)/with_flop.v
+	python3 eco/serialize/tie_control.py $(CONTROL_ZERO_DIR)/with_flop.v $(CONTROL_ZERO_DIR)/in/serialize.v
+	status=0; start=$$(date +%s); \
+	( $(call control_zero_equivalence,$(CONTROL_ZERO_DIR)) ) > $(CONTROL_ZERO_DIR)/run.log 2>&1 || status=$$?; \
+	{ echo "control at 0: exit $$status after $$(( $$(date +%s) - start )) s"; tail -6 $(CONTROL_ZERO_DIR)/run.log; } \
+		| tee $(CONTROL_ZERO_DIR)/result.txt; \
+	exit $$status
+
+.PHONY: serialize-control-zero
