@@ -6,6 +6,7 @@ banting_disp,bench_ops_per_kcycle,5000
 banting_disp,cell_area_um2,5066.61
 banting_disp,core_area_um2,19919.2
 banting_disp,die_area_um2,21190.6
+banting_disp,die_aspect,1.57209
 banting_disp,excepted_endpoints,1232
 banting_disp,exceptions,8
 banting_disp,hold_slack_ns,0.007246

@@ -12,11 +12,12 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 (commit 55325a9,
-`runs/release_1_0.rst`) passes every check of the sign-off command but two,
-which stand in `signoff/pending`: the router rule item, which the command
-cannot run on the derived technology, and the die aspect goal, whose locked
-formula names figures that the command does not measure. The project's own checks stand in for both and pass. RTL
+The design is **not signed off**. Release 1.0.1 (commit 7356a76,
+`runs/release_1_0_1.rst`) passes every check of the sign-off command but one,
+the router rule item, which the command cannot run on the derived technology.
+It stands in `signoff/pending`, and the project's own router rule check stands
+in for it and passes. Release 1.0.1 is the layout of release 1.0 (commit
+55325a9, `runs/release_1_0.rst`) with the locked die aspect goal corrected. RTL
 freeze is declared at commit 9b86a4b (`doc/specification.rst`, Status). Since
 then the RTL has changed for three review cases (7-bit tags, reset synchronizers
 with two plain flops, and the flush compare that the wider tag needed), recorded
@@ -24,34 +25,36 @@ in `runs/review_cases.rst`.
 
 ## Targets and measured results
 
-The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record` in
-a clean clone at 55325a9 (`runs/release_1_0.rst`, `runs/signoff.csv`),
-on the layout that the flow of 583a183 builds (run r14 of
-`runs/outline_closure.rst`, the same layout), with the own checks that
-`make signoff` runs after the command.
+The figures come from the release 1.0.1 run: `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone at 7356a76 (`runs/release_1_0_1.rst`, `runs/signoff.csv`), on
+the same layout as release 1.0 and run r14 of `runs/outline_closure.rst`, with
+the own checks that `make signoff` runs after the command. The mutant figures
+come from sign-off's testbench items at f4940b3 (`runs/mutants.rst`), with the
+same bench as 7356a76.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 33 ps, 5% OCV | setup slack +33.9 ps | release | met |
-| Hold at SS and FF | uncertainty 8 ps | hold slack +26.1 ps (SS), +7.2 ps (FF) | release | met |
-| Ring clock and scan shift | 100 MHz | both modes met (shift hold +7.2 ps at FF) | release | met |
-| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | `sdc` and `constrained` pass | release | met |
-| Throughput | one 5-operation group per cycle | 5000 operations per 1,000 cycles | testbench `+test=workload`, release | met |
-| Latency | at most 10 cycles | 6 cycles | testbench `+test=latency`, release | met |
-| Outline | about 1.6:1, long edges N and S, 52% starting utilization | core 178.20 x 111.78 um (1.59:1) at 52.1%; die 182.52 x 116.10 um, 21,191 um2, aspect 1.572 | `make floorplan-check`, release | met (aspect goal: pending, see below) |
-| Static IR drop | 3% per rail | VDD 2.78% (19.4 mV), VSS 2.71% (19.0 mV) (estimate: typical-only macro views) | release | met |
-| Idle power, standard cells | 15% of full load | 5.7% (0.839 of 14.720 mW) | `make check-idle-power`, release | met |
-| Vt mix | SLVT at most 25% of cells | 6.2% of the final netlist's 36,204 cells | `make check-vt`, release | met |
-| Pin sides | fetch N, rename S, finish, flush, commit E, ring W | all 1,339 pins on their edges in bit order | `make floorplan-check`, release | met |
-| Removed layers | no shape on M8, M9, V7, V8 | 0 shapes | `make check-layers`, release | met |
-| Scan | 16 chains under 500 flops | 15 x 359 or 360 on `clk`, 1 x 309 on `ring_clk`, all shift | `make check-scan`, release | met |
-| Port skew | 5% of the period or 30 ps | 7.7 ps (SS), 13.0 ps (FF) | `make check-clocks`, release | met |
-| Macro clock lead | 40 to 50 ps | 40.9 to 50.1 ps at FF, 61.6 to 84.6 ps at SS | `make check-clocks`, release | met at FF only |
-| Reset paths | no asynchronous edge into synchronous resets | 8 clear flops, each to one D pin | `make check-reset-paths`, release | met |
-| DRC and LVS | no class beyond a stock block's | pass | release | met |
-| Testbench, coverage, mutants | 90% lines and branches; 85% of all and 70% of control mutants | 100% and 100%; 27 of 30 and 17 of 20 | release | met |
-| Router rules | no marker | sign-off item cannot run (DRT-0233 on V9); own check 0 markers | `make check-routing`, release | open (tool) |
-| Global routing | no overflow before detailed routing | 4 single-track overflows over adjusted capacity, all with free tracks; detailed routing 0 violations | flow reports, release | open |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 33 ps, 5% OCV | setup slack +33.9 ps | 1.0.1 | met |
+| Hold at SS and FF | uncertainty 8 ps | hold slack +26.1 ps (SS), +7.2 ps (FF) | 1.0.1 | met |
+| Ring clock and scan shift | 100 MHz | both modes met (shift hold +7.2 ps at FF) | 1.0.1 | met |
+| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | `sdc` and `constrained` pass | 1.0.1 | met |
+| Throughput | one 5-operation group per cycle | 5000 operations per 1,000 cycles | testbench `+test=workload`, 1.0.1 | met |
+| Latency | at most 10 cycles | 6 cycles | testbench `+test=latency`, 1.0.1 | met |
+| Outline | about 1.6:1, long edges N and S, 52% starting utilization | core 178.20 x 111.78 um (1.59:1) at 52.1%; die 182.52 x 116.10 um, 21,191 um2, aspect 1.572 | sign-off's goals, `make floorplan-check`, 1.0.1 | met |
+| Static IR drop | 3% per rail | VDD 2.78% (19.4 mV), VSS 2.71% (19.0 mV) (estimate: typical-only macro views) | 1.0.1 | met |
+| Idle power, standard cells | 15% of full load | 5.7% (0.839 of 14.720 mW) | `make check-idle-power`, 1.0.1 | met |
+| Root gates' stop and wake counts | the specification's table (Clock gating and idle) | 76 checks, 0 misses on the RTL, the synthesized and the final netlist | `make check-gate-enables`, 1.0.1 | met |
+| Vt mix | SLVT at most 25% of cells | 6.2% of the final netlist's 36,204 cells | `make check-vt`, 1.0.1 | met |
+| Pin sides | fetch N, rename S, finish, flush, commit E, ring W | all 1,339 pins on their edges in bit order | `make floorplan-check`, 1.0.1 | met |
+| Removed layers | no shape on M8, M9, V7, V8 | 0 shapes | `make check-layers`, 1.0.1 | met |
+| Scan | 16 chains under 500 flops | 15 x 359 or 360 on `clk`, 1 x 309 on `ring_clk`, all shift | `make check-scan`, 1.0.1 | met |
+| Port skew | 5% of the period or 30 ps | 7.7 ps (SS), 13.0 ps (FF) | `make check-clocks`, 1.0.1 | met |
+| Macro clock lead | 40 to 50 ps | 40.9 to 50.1 ps at FF, 61.6 to 84.6 ps at SS | `make check-clocks`, 1.0.1 | met at FF only |
+| Reset paths | no asynchronous edge into synchronous resets | 8 clear flops, each to one D pin | `make check-reset-paths`, 1.0.1 | met |
+| DRC and LVS | no class beyond a stock block's | pass | 1.0.1 | met |
+| Testbench, coverage, mutants | 90% lines and branches; 85% of all and 70% of control mutants | 100% and 100%; 27 of 30 and 17 of 20 | 1.0.1; mutants at f4940b3 | met |
+| Router rules | no marker | sign-off item cannot run (DRT-0233 on V9); own check 0 markers | `make check-routing`, 1.0.1 | open (tool) |
+| Global routing | no overflow before detailed routing | 4 single-track overflows over adjusted capacity, all with free tracks; detailed routing 0 violations | flow reports, 1.0.1 | open |
 
 Cell count: 28,954 cells after synthesis and 36,204 placed with `DECODE_LANES`
 = 8, the upper end of the accepted 6 to 8 and the value nearest the planned
@@ -68,10 +71,6 @@ rests on the macros' typical-only views is an estimate.
   database instead of or beside the DEF, the command refuses the layout tool's
   database for its newer schema, and stops on DRT-0233 again with one written
   by OpenROAD. Our own router rule check (`make check-routing`) stands in.
-- The locked die aspect goal reads figures `width_um` and `height_um`, which the
-  command does not measure (it has `die_width_um` and `die_height_um`), so the
-  goal item stops. The aspect of 1.572 is inside 1.5 to 1.7, and
-  `make floorplan-check` holds the die's area and aspect in its place.
 - Global routing ends with 4 single-track overflows over the adjusted capacity,
   at the microcode row and the band under it. Eight trial changes (placement
   density, routing strips, channel widths, strap widths, pin spans,
@@ -79,16 +78,19 @@ rests on the macros' typical-only views is an estimate.
   (`runs/outline_closure.rst`). Detailed routing ends with 0 violations.
 - The macro clock branch leads by 40 to 50 ps at FF, where hold binds, and by
   more at SS, since every delay of the tree scales alike.
-- Six mutants survive, and none changes what the ports show under the
-  interface's rules (`runs/mutants.rst`). Three are clock-gate hold terms (one
-  of them drawn in both sets) and change only clock activity. One clears GCT
-  record bit 212 in the write register between writes, which the memory never
-  takes. The crossbar's branch flag is reached only by a class-3 template,
-  which the interface forbids. The former's `fits[7]` is candidate 0 in Yosys's
-  numbering, and its mutant acts only in cycles without a lane pick. None is
-  proved: the equivalence check (`make prove-variants`) compares memory pins
-  also while nothing is written, and it gave no answer in time for the former
-  and the ring hold.
+- Six mutants survive sign-off's draw, the same six as before: 27 of 30 and 17
+  of 20 are caught (`runs/mutants.rst`, run at f4940b3). The three clock-gate
+  hold terms (one of them drawn in both sets) change only clock activity, which
+  sign-off's testbench may not look at. `make check-gate-enables` checks every
+  root gate's edges against the specification's stop and wake counts and fails
+  on these terms on the RTL and the synthesized netlist, but sign-off does not
+  count it. The outputs now hold while they are not valid and the testbench
+  checks that in every cycle: the GCT record bit mutant and the former's
+  `fits[7]` change no output in any cycle, valid or not. The crossbar's branch
+  flag is reached only by a class-3 template, which the interface forbids. None
+  of the six is proved: the equivalence check (`make prove-variants`) compares
+  memory pins also while nothing is written, and it gave no answer in time for
+  the former and the ring hold.
 - The ring crossing's reset rules hold with at least three `clk` edges in each
   `ring_clk` period (the crossing model, `doc/protocol_models.rst`), and
   functional mode has nine. Scan capture, with both clocks at 100 MHz and direct
