@@ -20,7 +20,12 @@ the hand-off views are the reference for every figure of the layout.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``.
+``make handoff`` writes every view of release 1.0.1 into ``build/handoff``, and
+then the same views of release 1.1 (the serialize ECO) into
+``build/handoff_serialize``. Release 1.1 has the same ports, pins, pin order,
+outline and start-cell placement, so its abstract differs from release 1.0.1's
+only in its header, and its timing views, netlist, SPEF and GDS are its own.
+The figures below are those of release 1.0.1. Release 1.1's are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -518,10 +523,12 @@ Every view is rebuilt from a clean checkout by three commands:
    * - ``make``
      - Synthesis, layout and the merged GDS, on 8 threads
    * - ``make signoff``
-     - The whole sign-off run, whose power and IR reports the hand-off takes
+     - The whole sign-off run of both releases, whose power and IR reports the
+       hand-off takes
    * - ``make handoff``
-     - The views in ``build/handoff``, then the checks below. It stops at once
-       when sign-off's IR reports are missing or belong to another layout
+     - The views in ``build/handoff`` and ``build/handoff_serialize``, each
+       followed by the checks below. It stops at once when sign-off's IR
+       reports are missing or belong to another layout
 
 Between layouts, sign-off's power and IR items alone serve too, for example
 ``signoff run signoff/banting_disp.toml --only power,ir --out

@@ -995,9 +995,10 @@ start cell stays where it is:
   stage.
 
 The patch is proved equal to the synthesis of the changed RTL, register by
-register, by the equivalence check. On the loop's worst endpoint the term costs
-about 25 ps at SS, from a patched ``in_run`` net to ``u_ibuf_ctrl.rows_used_q``
-(the *Serialize ECO* run record gives the figures of the run).
+register, by sign-off's equivalence item. The loop's worst path, from
+``u_former.oldest_q`` to ``u_ibuf_ctrl.rows_used_q``, now passes four of the new
+gates, and the setup slack at SS falls from +33.9 to +15.5 ps (the *Serialize
+ECO* run record gives the figures of the recorded run).
 
 The new flop is stitched by hand into the core scan chain of its nearest
 neighbour on the same clock net, ahead of that neighbour, so one chain grows by
@@ -1039,9 +1040,15 @@ the block against a reference model of the interface. Its runs are:
    * - ``+test=ucode``
      - Microcode load over the ring and every routine against the model
    * - ``+test=ring``
-     - Frames, pass-through, status and error responses
+     - Frames, pass-through, status and error responses. In the testbench of
+       release 1.1 it also runs the serialize phases: the register map, set and
+       clear in traffic, writes against flushes, routines, core and ring
+       resets, and accesses in the first cycle after each reset
 
-The workload's figure must reach 5,000 operations per 1,000 cycles, which is one
+For release 1.1 two more runs stand outside the design file, ``+test=serialize``
+(the serialize phases alone) and ``+test=workload +serialize`` (the workload with
+the control at 1, which gives 1,116 operations per 1,000 cycles, one instruction
+per group). The workload's figure must reach 5,000 operations per 1,000 cycles, which is one
 full group in every cycle of the window, and the latency figure must be at most
 10. Which run covers each finding of the plan's review is listed in *Banting-disp
 design review*. The workload and rules runs are repeated on the RTL built with
