@@ -182,3 +182,6 @@ serialize-control-zero: $(SER_RESULTS)/6_final.gds
 	exit $$status
 
 .PHONY: serialize-control-zero
+
+# make builds release 1.1 with release 1.0.1
+all: serialize
