@@ -62,7 +62,7 @@ set new_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]]} {
     set_dont_touch [$inst getName]
-  } else {
+  } elseif {![string match {FILLER*} [[$inst getMaster] getName]] && ![string match {DECAP*} [[$inst getMaster] getName]]} {
     lappend new_insts $inst
   }
 }
