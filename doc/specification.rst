@@ -924,6 +924,87 @@ considered candidate (section "Group-rule loop" above). This changed the
 architecture after the review, so it was reviewed again in the same way and is
 listed as finding R15 in *Banting-disp design review*.
 
+Serialize control (release 1.1)
+-------------------------------
+
+Release 1.1 adds one bring-up control, ``serialize``, bit 0 of ring register 1
+(*Banting-disp interface*, Serialize control). With it set, the group former
+closes every group after one instruction. Release 1.1 is made as an ECO on the
+routed layout of release 1.0.1, so the change is kept to one flop, the ring
+station's address decode and read data, and one term in the group-rule loop.
+
+The register is ``u_ring.serialize_q`` on the core side of the ring station. It
+is clocked by the core side's gated clock (``u_cg_ringcore``), which is open
+during every ring access and during a core reset. It is reset by the core
+domain's synchronized reset alone, not by the core side's reset, which also
+follows the ring reset and its three-cycle hold. So a core reset clears it and a
+ring reset keeps it. The core side writes it in the cycle after it takes the
+command (``CORE_TAKEN``), the same cycle in which it raises the acknowledge, and
+only when the command is still valid. The ring side's address decode now lets a
+read of register 1 and a write of register 1 through. The core side answers a
+write with zero data, and a read of register 1 with the bit in data bit 0.
+
+The register's output enters the loop as one more closing flag. A valid
+instruction that is not microcoded closes its group when ``serialize`` is 1, so
+every later candidate is cut from the run. The flag joins ``closing[c]``, which
+feeds only the OR prefix ``closed_before``, and not ``ending[c]``, so the
+record's group-end bit is unchanged. Written per candidate c, the run bit
+becomes::
+
+   in_run[c] & !(serialize & (non-micro valid candidate before c))
+
+The prefix OR of the non-micro valid flags comes from the rotated rule bits
+(step 1 of the loop), in parallel with the prefix counts, so it is ready well
+before the run bits. The candidate 0 run bit, the run's "holds an operation"
+flag and the pick are unchanged, because the first valid candidate always stays
+in the run. The sequencer's groups do not pass through the run, so a routine is
+formed as before.
+
+The new value reaches the loop one clock after the core side writes it. The
+response's header leaves the ring at the fourth ``ring_clk`` edge after the
+acknowledge at the earliest (two for the acknowledge's synchronizer, one for
+the pending response and one for the output register), which is at least 27
+``clk`` cycles in functional mode. A group picked by the loop is on the rename
+port two cycles after the pick. Every group on the rename port after the header
+has therefore been formed with the new value, which is what the interface
+states.
+
+The ECO
+~~~~~~~
+
+Release 1.1 is the routed layout of release 1.0.1 with a gate-level patch. A
+fresh synthesis of the changed RTL would rebuild the whole loop, about 1,800
+cells of the group former, so only what the change needs is added, and every
+start cell stays where it is:
+
+- The new flop, a scan flop among the ring station's core-side flops, on their
+  clock leaf net (``u_cg_ringcore``'s branch), so that its clock arrives with
+  theirs. Its output is a register path with most of a cycle to reach the
+  loop's gates.
+- On the ring side, an AND of the register 1 address into the bad-address
+  decode. On the core side, the write enable, the next-state logic of the flop
+  and a mask on the response data.
+- In the loop, the term above. The synthesized loop holds no net for
+  ``closing[c]`` or ``closed_before[c]`` alone, but it does hold nets for each
+  candidate's ``fits[c]`` and ``in_run[c]`` and for its non-micro valid flag.
+  These are found by simulating the routed netlist with random register
+  values and comparing each net with the loop's function. Each such net gets
+  one gate, AND with the inverse of the term (OR for an inverted copy), in
+  SLVT and sized to its load. The gates between two patched nets keep reading
+  the unpatched value, so the loop's chains do not gather a gate at every
+  stage.
+
+The patch is proved equal to the synthesis of the changed RTL, register by
+register, by sign-off's equivalence item. The loop's worst path, from
+``u_former.oldest_q`` to ``u_ibuf_ctrl.rows_used_q``, now passes four of the new
+gates, and the setup slack at SS falls from +33.9 to +15.5 ps (the *Serialize
+ECO* run record gives the figures of the recorded run).
+
+The new flop is stitched by hand into the core scan chain of its nearest
+neighbour on the same clock net, ahead of that neighbour, so one chain grows by
+one flop and its output inversion flips. The ECO writes the new chain list.
+Behind a closed gate the flop costs no dynamic power when the block is idle.
+
 Verification
 ------------
 
@@ -959,9 +1040,15 @@ the block against a reference model of the interface. Its runs are:
    * - ``+test=ucode``
      - Microcode load over the ring and every routine against the model
    * - ``+test=ring``
-     - Frames, pass-through, status and error responses
+     - Frames, pass-through, status and error responses. In the testbench of
+       release 1.1 it also runs the serialize phases: the register map, set and
+       clear in traffic, writes against flushes, routines, core and ring
+       resets, and accesses in the first cycle after each reset
 
-The workload's figure must reach 5,000 operations per 1,000 cycles, which is one
+For release 1.1 two more runs stand outside the design file, ``+test=serialize``
+(the serialize phases alone) and ``+test=workload +serialize`` (the workload with
+the control at 1, which gives 1,116 operations per 1,000 cycles, one instruction
+per group). The workload's figure must reach 5,000 operations per 1,000 cycles, which is one
 full group in every cycle of the window, and the latency figure must be at most
 10. Which run covers each finding of the plan's review is listed in *Banting-disp
 design review*. The workload and rules runs are repeated on the RTL built with
