@@ -12,3 +12,11 @@ sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),$(realpath $(lib)),)|' -e 's|,\]|
 	tools/eqcheck_control_zero.yaml > $(1)/job.yaml && \
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# Reference for the ECO's equivalence check: the patched RTL as word-level
+# cells with the macros as boxes and without the scan outputs
+# $(1) output file, $(2) the patched RTL files
+define serialize_reference
+$(GATESYN) ref --top banting_disp $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	--remove-port scan_out -o $(1) $(2)
+endef
