@@ -7,6 +7,8 @@
 #   make serialize-handoff    the hand-off views of the ECO layout
 #   make serialize-bench      every run of the 1.1 design file in Verilator
 
+include tools/serialize_tools.mk
+
 SER_DIR := build/serialize
 SER_PATCH := eco/serialize/rtl.patch
 SER_TB_PATCH := eco/serialize/tb.patch
@@ -115,14 +117,13 @@ SER_EQUIV_DIR := $(SER_DIR)/equivalence
 
 serialize-equivalence: $(SER_RESULTS)/6_final.gds
 	rm -rf $(SER_EQUIV_DIR) && mkdir -p $(SER_EQUIV_DIR)/ref $(SER_EQUIV_DIR)/net
-	$(call equivalence_reference,$(SER_EQUIV_DIR)/ref/ref.v) > $(SER_EQUIV_DIR)/reference.log 2>&1
+	$(call serialize_reference,$(SER_EQUIV_DIR)/ref/ref.v,$(SER_RTL_FILES)) > $(SER_EQUIV_DIR)/reference.log 2>&1
 	tclsh scripts/drop_output.tcl scan_out $(SER_RESULTS)/6_final.v $(SER_EQUIV_DIR)/net/final.v
 	cp -r $(SER_SYNTH_DIR)/stages $(SER_EQUIV_DIR)/stages
 	$(call equivalence_check,$(SER_EQUIV_DIR),net/final.v) > $(SER_EQUIV_DIR)/run.log 2>&1 \
 		|| { tail -20 $(SER_EQUIV_DIR)/run.log; exit 1; }
 	tail -1 $(SER_EQUIV_DIR)/run.log | tee $(SER_EQUIV_DIR)/passed
 
-serialize-equivalence: RTL_FILES = $(SER_RTL_FILES)
 
 # Hand-off views of the ECO layout, in a folder of their own
 serialize-handoff: $(SER_RESULTS)/6_final.gds
@@ -166,8 +167,6 @@ serialize-bench: $(SER_BENCH_DIR)/verilator/bench
 # holds, so the ring input is held idle too. The flop goes and its QN net is
 # tied high, which is the control at 0. Outside make signoff: an undecided
 # proof is written down as undecided.
-include tools/serialize_tools.mk
-
 CONTROL_ZERO_DIR := $(SER_DIR)/control_zero
 
 serialize-control-zero: $(SER_RESULTS)/6_final.gds
