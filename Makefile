@@ -274,7 +274,7 @@ handoff-release: $(RESULTS)/6_final.gds
 	$(call handoff_session,constraints,func,fast,constraints/func.sdc,$(HANDOFF_DIR)/banting_disp_func_fast.sdc)
 	$(call handoff_session,constraints,shift,slow,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_slow.sdc)
 	$(call handoff_session,constraints,shift,fast,constraints/shift.sdc,$(HANDOFF_DIR)/banting_disp_shift_fast.sdc)
-	python3 scripts/handoff_ir.py report $(HANDOFF_SIGNOFF) $(HANDOFF_DIR)/reports
+	python3 scripts/handoff_ir.py report $(HANDOFF_SIGNOFF) $(HANDOFF_DIR)/reports $(RESULTS)/6_final.def
 	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -name contents.tsv -printf '%P\t%s\n' | sort > contents.tsv
 	@echo "hand-off views of $(HANDOFF_RUN) in $(HANDOFF_DIR):"; grep -v '^cells/' $(HANDOFF_DIR)/contents.tsv
 	status=0; \

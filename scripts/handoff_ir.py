@@ -3,7 +3,7 @@
 
 Usage:
   handoff_ir.py check SIGNOFF_OUT DEF     fails unless the run measured every rail of this DEF
-  handoff_ir.py report SIGNOFF_OUT DIR    writes DIR/ir_NET.rpt for each rail
+  handoff_ir.py report SIGNOFF_OUT DIR DEF    writes DIR/ir_NET.rpt for each rail of this DEF
 """
 import csv
 import hashlib
@@ -38,11 +38,13 @@ def load(out):
 
 def check(out, layout):
     run, ir, rails = load(out)
-    measured = [value for name, value in run.get("inputs", {}).items() if name.endswith(".def")]
+    # A run may read a second DEF, the start of an ECO's frozen items, so the
+    # layout is looked up by its own path.
+    measured = run.get("inputs", {}).get(layout)
     own = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
-    if measured != [own]:
+    if measured != own:
         sys.exit(f"FAIL: sign-off in {out} measured another layout than {layout} "
-                 f"(sha256 {', '.join(value[:12] for value in measured) or 'none'} against {own[:12]})")
+                 f"(sha256 {(measured or 'none')[:12]} against {own[:12]})")
     for net, (item, voltages) in rails.items():
         print(f"sign-off ir {item.get('status')}: drop/{net}: {item.get('text', '')} ({voltages})")
     if ir.get("status") != "pass":
@@ -60,7 +62,7 @@ def solver_summary(log):
     return summary
 
 
-def report(out, folder):
+def report(out, folder, layout):
     run, ir, rails = load(out)
     Path(folder).mkdir(parents=True, exist_ok=True)
     supply = float(solver_summary(rails["VDD"][1].with_name("VDD.log"))["Supply voltage"].split()[0])
@@ -74,7 +76,7 @@ def report(out, folder):
         worst, place = drops[0]
         lines = [
             f"banting_disp static IR drop on {net}, from sign-off's ir check in {out}",
-            f"Sign-off {run.get('version', '')}, layout DEF sha256 {digest(run, 'def')}, "
+            f"Sign-off {run.get('version', '')}, layout DEF sha256 {run.get('inputs', {}).get(layout, 'unknown')[:12]}, "
             f"power {run.get('figures', {}).get('power_mw', float('nan')):.2f} mW on its workload",
             f"The rail is fed at the block's M7 pins, supply {supply:.3f} V at the typical corner",
             "",
@@ -94,14 +96,9 @@ def report(out, folder):
     return 0
 
 
-def digest(run, suffix):
-    found = [value for name, value in run.get("inputs", {}).items() if name.endswith(f".{suffix}")]
-    return found[0][:12] if found else "unknown"
-
-
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "check":
         sys.exit(check(sys.argv[2], sys.argv[3]))
-    if len(sys.argv) == 4 and sys.argv[1] == "report":
-        sys.exit(report(sys.argv[2], sys.argv[3]))
+    if len(sys.argv) == 5 and sys.argv[1] == "report":
+        sys.exit(report(sys.argv[2], sys.argv[3], sys.argv[4]))
     sys.exit(__doc__)
