@@ -17,3 +17,21 @@ banting_disp,setup_slack_ns,0.033857
 banting_disp,synth_cells,28954
 banting_disp,timed_endpoints,26702
 banting_disp,wire_length_um,350372
+banting_disp_serialize,bench_latency_cycles,6
+banting_disp_serialize,bench_measure_end_ns,4809
+banting_disp_serialize,bench_measure_start_ns,365
+banting_disp_serialize,bench_ops_per_kcycle,5000
+banting_disp_serialize,cell_area_um2,5074.9
+banting_disp_serialize,core_area_um2,19919.2
+banting_disp_serialize,die_area_um2,21190.6
+banting_disp_serialize,die_aspect,1.57209
+banting_disp_serialize,excepted_endpoints,1234
+banting_disp_serialize,exceptions,8
+banting_disp_serialize,hold_slack_ns,0.007299
+banting_disp_serialize,max_delays_ns,11.111
+banting_disp_serialize,period_ns,1.111
+banting_disp_serialize,power_mw,50.7278
+banting_disp_serialize,setup_slack_ns,0.015528
+banting_disp_serialize,synth_cells,29218
+banting_disp_serialize,timed_endpoints,26706
+banting_disp_serialize,wire_length_um,350917

@@ -12,7 +12,10 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0.1 (commit 7356a76,
+The design is **not signed off**. Release 1.1 (commit e59496b,
+`runs/eco_serialize.rst`) adds a bring-up control, the serialize bit of ring
+register 1, as an ECO on the routed layout of release 1.0.1, and is described
+below. Release 1.0.1 (commit 7356a76,
 `runs/release_1_0_1.rst`) passes every check of the sign-off command but one,
 the router rule item, which the command cannot run on the derived technology.
 It stands in `signoff/pending`, and the project's own router rule check stands
@@ -64,6 +67,46 @@ with taken branches, 4.7% of the operations at 6 lanes and 1.6% at 7 (`make
 lane-count`, specification section "Cells and decode lanes"). Every figure that
 rests on the macros' typical-only views is an estimate.
 
+## Release 1.1: the serialize control
+
+Release 1.1 adds the serialize control, bit 0 of ring register 1 (*Banting-disp
+interface*, Serialize control), which makes the group former close every group
+after one instruction. It is made as a functional ECO on the routed layout of
+release 1.0.1: the RTL and testbench changes are patches in `eco/serialize/`,
+applied to copies under `build/serialize`, and the frozen design of release
+1.0.1 builds as before. `make serialize` builds the ECO layout in under two
+minutes: the patched RTL's synthesis, an 87-cell gate-level patch found on the
+release's routed netlist, placement of the new cells with every start cell
+locked, incremental routing and a repair that may touch only the new cells.
+`make signoff` and `make handoff` cover both builds. The configuration
+`signoff/banting_disp_serialize.toml` includes the same locked limits and adds
+a frozen table against the release's final layout and goals on the ECO's size.
+Sign-off gives SIGNOFF OPEN for it too, with the router rule item alone open
+for the same fault of the command, so release 1.1 is **not signed off** either.
+
+The figures of release 1.1 come from `make serialize-signoff
+SIGNOFF_FLAGS=--record` in a clean clone, after `make signoff` had built both
+layouts and signed off release 1.0.1 there (`runs/eco_serialize.rst`, The
+recorded run).
+
+| Target | Limit | Release 1.0.1 | Release 1.1 |
+|---|---|---|---|
+| Setup at SS | 1.111 ns | +33.9 ps | +15.5 ps |
+| Hold at FF, SS | uncertainty 8 ps | +7.2, +26.1 ps | +7.3, +26.1 ps |
+| Throughput, control at 0 | 5,000 operations per 1,000 cycles | 5,000 | 5,000 |
+| Throughput, control at 1 | (measured) | not applicable | 1,116 (one instruction per group) |
+| Latency | at most 10 cycles | 6 | 6 |
+| Static IR drop | 3% per rail | 2.78%, 2.71% | 2.78%, 2.71% (estimate) |
+| Idle power | 15% of full load | 5.7% | 5.7% |
+| SLVT share | at most 25% | 6.2% | 6.3% |
+| Scan | 16 chains under 500 flops | all shift | all shift, chain 3 one flop longer |
+| Port skew | 30 ps | 7.7, 13.0 ps | 7.7, 12.9 ps |
+| Testbench, coverage, mutants | 90%; 85% and 70% | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
+| Equivalence | the netlist equals its RTL | pass | pass, also to the patched RTL by `make serialize-equivalence` |
+| Frozen ports, pins, pin order, outline, start-cell placement | unchanged | not applicable | unchanged |
+| ECO goals | cells added at most 100, moved 0, nets rerouted at most 500 | not applicable | 95, 0, 180 |
+| Router rules | no marker | open (tool); own check 0 markers | open (tool); own check 0 markers |
+
 ## Open items
 
 - Sign-off's router rule check stops on the derived technology (DRT-0233 on the
@@ -95,6 +138,11 @@ rests on the macros' typical-only views is an estimate.
   `ring_clk` period (the crossing model, `doc/protocol_models.rst`), and
   functional mode has nine. Scan capture, with both clocks at 100 MHz and direct
   resets, is covered only by the testbench.
+- Release 1.1: the attempt to prove its netlist with the control held at 0
+  equal to release 1.0.1's, with the ring held idle (`make
+  serialize-control-zero`), gave no answer within 701 s. The loop's worst path
+  at SS now passes four of the patch's gates, and setup fell from +33.9 to
+  +15.5 ps. The 1.1 testbench did not run in the simulator.
 - The RTL changed after the freeze for review cases R20 to R22
   (`doc/design_review.rst`). The equivalence check of the old and new flush
   compare gave no answer within 1,800 s (`runs/mutants.rst`), and the
@@ -111,8 +159,8 @@ versions and which one runs each step.
 |---|---|
 | `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check |
 | `make` | Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off run on the final layout, then the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make handoff` | The hand-off views in `build/handoff` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
+| `make signoff` | The whole sign-off run on both final layouts, release 1.0.1 and the serialize ECO, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make handoff` | The hand-off views in `build/handoff`, and those of release 1.1 in `build/handoff_serialize` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
 | `make sim` | The testbench in Verilator and in the simulator |
 | `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
@@ -121,6 +169,10 @@ versions and which one runs each step.
 | `make cells-by-unit` | Cells of each module, from a synthesis that keeps the hierarchy |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
+| `make serialize` | Release 1.1: the serialize ECO on the routed layout, to GDS (also part of `make`) |
+| `make serialize-signoff` | Release 1.1's sign-off and the own checks on the ECO layout (also part of `make signoff`) |
+| `make serialize-bench` | The 1.1 testbench in Verilator, its 12 runs and two own runs |
+| `make serialize-control-zero` | The attempt to prove the ECO netlist with the control at 0 equal to the release's (outside CI) |
 | `make prove-variants` | Each patched RTL copy in `tests/cases/variants`, synthesized and checked for equivalence with the design (outside CI) |
 | `make check-cases` | Each own check on a damaged copy of its input, made by the recipes in `tests/cases`. It passes only when every check fails with its expected failure line (outside CI, after `make` and `make handoff`) |
 
@@ -140,3 +192,4 @@ versions and which one runs each step.
 | `model/` | Murphi models of the ring crossing and the dispatch and flush protocol |
 | `doc/` | Specification, interface, floorplan, design review, integration notes |
 | `runs/` | The run table, run records and the layout picture |
+| `eco/serialize/` | Release 1.1: the RTL and testbench patches, the ECO scripts, its design file and make include |
