@@ -36,3 +36,5 @@ outline_r12,6_final,6_final (sign-off timing),33.9,0.0,7.2,4,0,5066.6,583a183,ou
 outline_r13,5_route,,,,,25,0,,trial after 930d609 (not committed),outline_closure.rst
 outline_r15,6_final,,,,,17,0,,trial after 930d609 (not committed),outline_closure.rst
 outline_r14,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,583a183 flow with the ECO stage of 34f2004,outline_closure.rst
+release_1_0_1,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,7356a76,release_1_0_1.rst
+eco_serialize,6_final,6_final (sign-off),15.5,0.0,7.3,,0,5074.9,e59496b (ECO on the layout of 7356a76),eco_serialize.rst
