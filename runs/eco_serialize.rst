@@ -275,6 +275,13 @@ register 1 changes the ring's answers whatever the control holds. It is
 designs part, 426 registers of the release netlist left unknown), with the core
 side's new response mask as the suspect, which only a ring access can reach.
 
+Landing checks
+--------------
+
+CI (``.ci/run``) passed on a clean clone of e59496b in 1,042 s with nothing
+else on the machine. The testbench under sign-off ran beside the layout steps
+and took 1,032 s of it.
+
 Not run
 -------
 

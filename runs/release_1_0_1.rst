@@ -95,6 +95,10 @@ of hold in shift (slow and fast).
 Not run
 -------
 
+CI (``.ci/run``) passed on a clean clone of cd4bcb8 in 1,240 s while other
+runs shared the machine, and on a clean clone of e59496b (release 1.1, which
+holds every checked file of 1.0.1 unchanged) in 1,042 s alone.
+
 ``make lane-count``, ``make model``, ``make prove-variants`` and ``make
 check-cases`` are outside ``make signoff`` and did not run here. The cases ran
 at 8e67d6b on a copy of the same layout (run record *Own checks on damaged
