@@ -407,6 +407,9 @@ include scripts/cases.mk
 # Release 1.1, the serialize ECO on the routed layout
 include eco/serialize/serialize.mk
 
+# Release 1.2, the compact derivative
+include flow/compact/compact.mk
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \

@@ -1,0 +1,177 @@
+Banting-disp compact derivative
+===============================
+
+Release 1.2 is the block on a smaller outline, for the cost-reduced chip. It
+has the function of release 1.1 (the serialize control included) and is laid
+out again from synthesis of the same patched RTL, at a starting utilization of
+at least 65% instead of 52%. Clocks, modes, ports, port sides, pin order,
+supply pins, the stack and every other limit are the block's, and the
+specification's limits for it add a die of at most 17,100 um2. Releases 1.0.1
+and 1.1 keep building as before, beside it. The flow's settings for the
+derivative are in ``flow/compact/config.mk``, and its floorplan, pin and grid
+scripts in ``flow/compact/`` read their sizes from
+``flow/compact/settings.tcl``. The clock tree, scan and repair scripts are the
+release's, since they find every object by query.
+
+Outline
+-------
+
+Utilization is measured as for the release, with the floorplan check on the
+global placement (standard cells without taps and fill, plus macros, over the
+core). The release measured 4,741 um2 of cells there and 5,618 um2 of macros:
+
+   (4,741 + 5,618) / 0.65 = 15,937 um2 of core
+
+At the release's aspect, 370 rows of 0.27 um and 2,954 sites of 0.054 um give
+a core of 159.516 x 99.90 um, 15,935.6 um2, or 65.01%. One row more would
+drop utilization under 65%, and one row less breaks the aspect. With the
+release's 2.16 um margins for the supply ring and the pins, the die is
+163.836 x 104.22 um, 17,075 um2 at an aspect of 1.57, 19% less than the
+release's 21,191 um2. In the flow settings this is
+``DIE_AREA = 0 0 163.836 104.22`` and ``CORE_AREA = 2.16 2.16 161.676 102.06``.
+
+The cut comes entirely out of the rows, because the macros, their halos, the
+pin channels and the routing strips keep their sizes. The rows outside them
+hold 7,912 um2 (11,896 um2 in the release), so 4,760 um2 of cells fill 60% of
+them at the floorplan and about 64% at the final cell area, against 40% in the
+release.
+
+Macros
+------
+
+The release's arrangement is kept, since it follows the data flow and keeps
+every macro pair against a side edge or in a side group, where the supply
+enters. The buffer stands as two groups of two mirrored pairs in the north
+corners, the microcode store as one row of two pairs against the west edge
+under the west buffer group, and the completion table as one row of two
+pairs in the south-east corner over a 4 um routing strip. Pin channels stay
+10.08 um, the strips between pairs 2.16 um and the halos 2 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Group
+     - Place (lower-left corners in die coordinates, um)
+   * - Buffer, west
+     - ``gen_ibuf_ram[0]`` to ``[3]`` at y 74.016, x 2.16, 20.60, 31.12 and
+       49.56 (55.76 x 28 um)
+   * - Buffer, east
+     - ``gen_ibuf_ram[4]`` to ``[7]`` at y 74.016, x 105.916, 124.356,
+       134.876 and 153.316
+   * - Microcode store
+     - ``gen_ucode_ram[0]`` to ``[3]`` at y 21.984, x 2.16, 28.96, 47.84 and
+       74.64 (89.2 x 42 um), 10 um under the west buffer group
+   * - Completion table
+     - ``gen_gct_ram[0]`` to ``[3]`` at y 6.144, x 105.916, 124.356,
+       134.876 and 153.316, 4 um over the south edge
+
+Even macros are mirrored (MY) and odd ones are not, so each pair faces its pins
+across its channel. The smaller core changes three spaces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Space
+     - Release
+     - Compact
+   * - Rows under the microcode store, after its halo
+     - 29.7 um
+     - 17.8 um
+   * - Corridor between the microcode store and the completion table, between
+       halos
+     - 29.2 um
+     - 10.6 um
+   * - North edge between the buffer groups
+     - 66.7 um
+     - 48.0 um
+
+The band under the store holds the ring station, the reset synchronizers and
+the clock entry at its west end, and part of the crossbar and output register
+further east, under the rename pins. It is the place where the release's
+trials overflowed once it was 18 um high (run record *Outline closure*, r10
+and r11), so ``microcode_gap`` in the settings can give it up to 6 um more at
+the cost of the rows between the store and the buffer group. The floorplan
+script stops if less than 16 um of rows would remain under the store.
+
+Pins
+----
+
+The pin spans and the order along each edge are the release's, taken from the
+macro groups by the same script, so the integration's pin order holds. Each
+interface is spread evenly over the free tracks of its span, with a free
+track between neighbours on a layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 18 12 20
+
+   * - Edge
+     - Span
+     - Layers
+     - Pins
+     - Free slots (release)
+   * - North
+     - the whole edge, 2 um clear of each corner (155.5 um)
+     - M5, M7
+     - 394
+     - 2,282 (2,558)
+   * - South
+     - from the middle of the microcode store to 2 um short of the completion
+       table (57.2 um)
+     - M5, M7
+     - 514
+     - 843 (1,119)
+   * - East
+     - between the completion table and the east buffer group, 2 um clear of
+       each (35.9 um)
+     - M4, M6
+     - 352
+     - 464 (619)
+   * - West
+     - from 1 um over the core's south edge to 2 um under the microcode store
+       (16.8 um)
+     - M4, M6
+     - 77
+     - 223 (380)
+
+The supply pins are the ring's M7 sides on the east and west edges, as in the
+release.
+
+Power grid and IR drop
+----------------------
+
+The grid is the release's, built for the smaller core: M1 and M2 rails, M5
+pairs of 0.12 um every 2.7 um, M6 straps of 0.544 um every 2.176 um (a share
+d = 0.25 of M6 for each net), and M7 ties of 0.544 um every 5.44 um, VDD and
+VSS alternating. The feeds are 159.5 um apart instead of 178.2 um and the
+core is 99.9 um high instead of 111.8 um. With the budget of the
+specification (IR drop budget), V = I x R x W / (8 x H x d), the cell term
+stays about 6.1 mV, since W / H is unchanged, while every macro term grows by
+111.8 / 99.9, to about 13.1 mV. A sheet model of this arrangement reads about
+20.4 mV (2.9%), so the margin is under 1 mV before the rows' 1.5 times higher
+current density adds to the drop down to the rails. Every microcode pair
+therefore stays in the west row, and the first global placement gets a static
+IR run, with the macros as current sources, before placement work goes on.
+If it reads over 2.8%, M7 ties at a finer pitch come first, because M7 keeps
+the most free tracks, and M4 straps over the rows second.
+
+Clock
+-----
+
+``clk`` enters on the west edge under the microcode store, as in the release,
+and the clock tree scripts are the release's. The macro legs are shorter, since
+every pair is nearer its tap, so the inverter padding that sets each pair's
+lead at FF comes out smaller.
+
+Routing
+-------
+
+At 60% row fill, placement cannot spread cells to relieve congestion, so the
+release's lever (a placement density of 0.50, below the compact rows' fill)
+is gone. Global routing overflow is worked at its causes instead: the channel
+mouths, where the pin channels of a macro pair open onto the rows, and the
+band under the microcode store. The levers are the height of that band
+(``microcode_gap``), partial placement blockages at the channel mouths, and the
+placement density. Detailed routing must end with 0 violations.
