@@ -11,6 +11,7 @@ CMP_DIR := build/compact
 CMP_CONFIG_MK := flow/compact/config.mk
 CMP_RESULTS := $(PNR_DIR)/results/asap7/banting_disp/compact
 CMP_CONFIG := signoff/banting_disp_compact.toml
+CMP_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/compact/gplace.tcl
 CMP_FLOOR_HOOKS := flow/scripts/scan_swap.tcl flow/compact/settings.tcl flow/compact/floorplan.tcl \
 	flow/compact/pdn.tcl flow/compact/pins.tcl
 
@@ -35,7 +36,7 @@ $(CMP_RESULTS)/2_floorplan.odb: $(CMP_DIR)/floorplan.sha256
 # Global placement and scan stitching
 $(CMP_DIR)/gplace.sha256: FORCE | $(CMP_RESULTS)/2_floorplan.odb
 	$(call digest,$(CMP_RESULTS)/2_floorplan.odb $(CMP_RESULTS)/2_floorplan.sdc flow/config.mk \
-		$(CMP_CONFIG_MK) $(PLACE_HOOKS),$(FLOW_WORDS))
+		$(CMP_CONFIG_MK) $(CMP_PLACE_HOOKS),$(FLOW_WORDS))
 
 $(CMP_RESULTS)/3_3_place_gp.odb: $(CMP_DIR)/gplace.sha256
 	$(CMP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -99,3 +100,14 @@ compact-route: $(CMP_RESULTS)/5_routed.odb
 
 # make builds release 1.2 with the releases before it
 all: compact
+
+# Sign-off's early items on the global placement, for CI
+compact-early: $(CMP_RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
+	signoff run $(CMP_CONFIG) --early $(CMP_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/signoff_early_compact
+
+# Hand-off views of the derivative, in a folder of their own
+compact-handoff: $(CMP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -o $(CMP_RESULTS)/6_final.gds handoff-release RESULTS=$(CMP_RESULTS) \
+		HANDOFF_DIR=build/handoff_compact HANDOFF_SIGNOFF=$(CI_DIR)/signoff_compact
+
+.PHONY: compact-early compact-handoff

@@ -160,3 +160,19 @@ proc keep_out {x0 y0 x1 y1} {
 }
 lassign [box_um [lindex $gct 0 1]] completion_left completion_bottom
 keep_out [expr {$completion_left - $halo}] $core_bottom $core_right $completion_bottom
+
+# Band limits
+# The rows under the microcode row and between it and the west buffer group
+# carry the west macros' traffic east. A partial blockage caps their cell
+# density, so that the placer moves the surplus to the emptier rows east.
+lassign [box_um [lindex $ucode 0 1]] - microcode_bottom - microcode_top
+lassign [box_um [lindex $ucode end 1]] - - microcode_right
+if {$compact::band_density > 0} {
+  create_blockage -region [list $core_left $core_bottom [expr {$microcode_right + $halo}] \
+    [expr {$microcode_bottom - $halo}]] -max_density $compact::band_density
+}
+if {$compact::gap_density > 0} {
+  lassign [box_um [lindex $ibuf 3 1]] - buffer_bottom buffer_right
+  create_blockage -region [list $core_left [expr {$microcode_top + $halo}] [expr {$buffer_right + $halo}] \
+    [expr {$buffer_bottom - $halo}]] -max_density $compact::gap_density
+}

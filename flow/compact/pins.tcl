@@ -243,23 +243,45 @@ proc slot_ports {slot} {
   }
   return $ports
 }
-set fetch_ports {}
-foreach slot {0 1 2 3} {
-  lappend fetch_ports {*}[slot_ports $slot]
-}
-lappend fetch_ports fetch_valid fetch_ready fetch_addr* fetch_slot_valid*
-foreach slot {4 5 6 7} {
-  lappend fetch_ports {*}[slot_ports $slot]
-}
 set corner $compact::corner_clearance
 set clear $compact::macro_clearance
-place_edge north {M5 M7} [expr {$core_left + $corner}] [expr {$core_right - $corner}] $fetch_ports
+if {$compact::fetch_margin < 0} {
+  set fetch_ports {}
+  foreach slot {0 1 2 3} {
+    lappend fetch_ports {*}[slot_ports $slot]
+  }
+  lappend fetch_ports fetch_valid fetch_ready fetch_addr* fetch_slot_valid*
+  foreach slot {4 5 6 7} {
+    lappend fetch_ports {*}[slot_ports $slot]
+  }
+  place_edge north {M5 M7} [expr {$core_left + $corner}] [expr {$core_right - $corner}] $fetch_ports
+} else {
+  # Each pair's two slots stand over its pin channel, where the input
+  # register can sit beside the write pins, so that no fetch bit has to
+  # cross a buffer macro on M6 and come back.
+  foreach {first second} {0 1 2 3 4 5 6 7} {
+    set left [macro_extent "ibuf\\D*$first\\D"]
+    set right [macro_extent "ibuf\\D*$second\\D"]
+    set channel_left [expr {min([lindex $left 2], [lindex $right 2])}]
+    set channel_right [expr {max([lindex $left 0], [lindex $right 0])}]
+    place_edge north {M5 M7} [expr {$channel_left - $compact::fetch_margin}] \
+      [expr {$channel_right + $compact::fetch_margin}] [concat [slot_ports $first] [slot_ports $second]]
+  }
+  set west_group [macro_extent {ibuf\D*[0-3]\D}]
+  set east_group [macro_extent {ibuf\D*[4-7]\D}]
+  place_edge north {M5 M7} [expr {[lindex $west_group 2] + $clear}] [expr {[lindex $east_group 0] - $clear}] \
+    {fetch_valid fetch_ready fetch_addr* fetch_slot_valid*}
+}
 
 # Rename along the south edge, from the middle of the microcode store to the
 # completion table, so that the output register stands clear of the rows
 # under the store's west pair, which hold the ring station
-set microcode_middle [expr {([lindex $microcode 0] + [lindex $microcode 2]) / 2}]
-place_edge south {M5 M7} $microcode_middle [expr {[lindex $completion 0] - $clear}] {
+set rename_start [expr {[lindex $microcode 0] + $compact::rename_start * ([lindex $microcode 2] - [lindex $microcode 0])}]
+set rename_end [expr {[lindex $completion 0] - $clear}]
+if {$compact::rename_end > 0} {
+  set rename_end [expr {[lindex $completion 0] + $compact::rename_end * ([lindex $completion 2] - [lindex $completion 0])}]
+}
+place_edge south {M5 M7} $rename_start $rename_end {
   rename_valid rename_tag* rename_slot_valid* rename_op* rename_credit
 }
 

@@ -16,12 +16,23 @@ namespace eval compact {
   variable rows_under_microcode 16.0
   # Routing strip between the completion table and the south edge
   variable edge_strip 4.0
+  # Highest cell density in percent in the rows under the microcode row and
+  # between it and the west buffer group (0 leaves them to the placer)
+  variable band_density 45
+  variable gap_density 50
 
   # Pins
   # Clearance of each pin span from the corners and from the macro groups
   # that bound it
   variable corner_clearance 2.0
   variable macro_clearance 2.0
+  # Ends of the rename span, as shares of the microcode row's width and of
+  # the completion table's (an end of 0 stops short of the table)
+  variable rename_start 0.5
+  variable rename_end 0.5
+  # Fetch pins of each buffer pair over its pin channel, this far beyond its
+  # edges (below 0, spread over the whole north edge instead)
+  variable fetch_margin 1.0
 
   # Power grid: M5 pairs over cells and macros, M6 straps across from the
   # edges, M7 ties (width, spacing, pitch, offset)
