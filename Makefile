@@ -384,7 +384,8 @@ sim: bench-verilator bench-simulator
 # layout steps, which run in order. Every step runs, so that one failure does
 # not hide the others. A step that needs a failed one fails too.
 CI_BENCH := signoff-bench
-CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
+CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check \
+	compact-early compact-floorplan-check
 
 # Floorplan and scan targets, with the flow's variables in the environment
 FLOORPLAN_CHECK_DESIGN ?= $(RESULTS)/3_3_place_gp.odb

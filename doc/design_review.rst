@@ -552,3 +552,95 @@ simulated nothing. Its findings, with the fix and what covers each:
      - The term joins the closing flags and not ``ending[c]``, so the
        group-end bit follows the group-ending instruction alone.
      - The 1.1 testbench's record checks against the model
+
+Review of the compact derivative (release 1.2)
+----------------------------------------------
+
+Release 1.2 lays the block out again on a core of 159.516 x 99.90 um at 65%
+starting utilization (*Banting-disp compact derivative*). The plan was reviewed
+before the first layout by a reviewer with no part in it, who had the
+requirements and the plan and worked the outline, IR and routing budgets (C1
+to C3). The compact floorplan plan was then reviewed once more in the same way,
+with the requirements, the specification and the plan, against macro fit and
+rows, pin slots per edge, IR drop and routing capacity on M5 to M7 (P1 to P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Zero global-routing overflow may not close at 65%. All of the cut comes
+       out of the rows, so the cells fill 60% of them instead of 40%, and the
+       release reduced overflow only by spreading cells below that fill.
+     - serious
+     - Worked at the causes rather than by spreading, in the trials of run
+       record *Compact derivative*: the band height under the microcode row,
+       density caps on that band and the rows above the row, the rename span
+       and the fetch pins. Overflow fell from 287 to 56 gcell edges (one track
+       each, all with free tracks), and detailed routing ends with 0
+       violations. The 56 edges are listed there with their cause.
+     - Global routing overflow and detailed routing violations of every
+       compact run, run record *Compact derivative*
+   * - C2
+     - The first outline arithmetic missed its own 65% floor (15,954 um2 of
+       core, 64.93%).
+     - minor
+     - 370 rows by 2,954 sites, 159.516 x 99.90 um, 65.01%; die 163.836 x
+       104.22 um, 17,075 um2, aspect 1.57.
+     - The floorplan check's utilization and sign-off's die_area_um2 and
+       die_aspect goals
+   * - C3
+     - IR drop closes only narrowly: the macro terms grow by 111.8 / 99.9 and
+       a sheet model of the release's arrangement reads about 2.9%.
+     - serious
+     - Every microcode pair stays in the west row, the grid is the release's
+       built for the smaller core, and the first placed floorplan got a
+       static IR run with the macros as current sources before placement
+       work went on.
+     - The first IR run on the placed floorplan and sign-off's IR items on
+       the first floorplan and the final layout, both rails
+   * - P1
+     - The band under the microcode row is 17.8 um of rows, the height at
+       which the release's trial r10 overflowed on 177 edges. Closing the gap
+       under the west buffer group from 10 to 4 um gives only 23.8 um and
+       takes the rows where the buffer's pin channels drain.
+     - serious
+     - Both gaps were routed. At 4 um the overflow rose from 287 to 1,494
+       edges, so the gap stays at 10 um, and the band is relieved instead by
+       a density cap of 45% and by moving the output register east (the
+       rename span reaches under the completion table), which took the
+       decode lanes out of the band.
+     - Trials t1, t2, t7 and t12 of run record *Compact derivative*
+   * - P2
+     - IR drop: the plan's own sheet model reads 2.91%, over its 2.8% trigger
+       for a grid change, and the worst point lies on the north edge between
+       the buffer groups. Finer M7 ties buy only 0.4 mV. The chip's share of
+       the limit falls to about 0.5 mV.
+     - serious
+     - The first placed floorplan read 2.82% (VDD) in our own IR run, with
+       the worst point on the north edge between the buffer groups as
+       found. The grid was kept, because M6 at a higher share would take the
+       horizontal tracks that the overflow already lacks. The integration
+       notes give the chip's share for the derivative.
+     - The first IR run, sign-off's IR items on the first floorplan and on
+       the final layout
+   * - P3
+     - The placement density comment named the platform's 0.6 while the
+       setting was 0.65, and the plan listed density as a congestion lever
+       with no room to move (the rows need at least about 0.61).
+     - minor
+     - Comment corrected. The density is set at 0.62 and is not used as a
+       lever.
+     - Global placement log of the compact runs
+
+The second review also checked and found to close: the outline (17,075 um2
+against 17,100 at 1.57), the macro places, the row areas (7,912 um2, 60% full
+at the floorplan), the cell area of the ring station, reset synchronizers and
+output register against the band (about 20% of it), the pin slots on every
+edge, the plan's IR arithmetic, and the tracks through the corridor between the
+microcode row and the completion table.

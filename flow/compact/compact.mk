@@ -111,3 +111,11 @@ compact-handoff: $(CMP_RESULTS)/6_final.gds
 		HANDOFF_DIR=build/handoff_compact HANDOFF_SIGNOFF=$(CI_DIR)/signoff_compact
 
 .PHONY: compact-early compact-handoff
+
+# The derivative's layout picture for the README
+compact-picture: $(CMP_RESULTS)/6_final.gds
+	DEF=$(CMP_RESULTS)/6_final.def LEFS='$(PICTURE_LEFS)' PNG=runs/compact_layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(CMP_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(CMP_DIR)/picture.log; exit 1; }
+
+.PHONY: compact-picture
