@@ -15,19 +15,21 @@ TYPICAL_LIBS = $(call corner_libs,TT)
 
 # Cell models for simulation. The kit ships them for the R cells only, so
 # each flavour of the netlist gets a renamed copy. Every copy defines the
-# same primitives, which are renamed too.
+# same primitives, which are renamed too. The list gives each copy's path
+# from the repository, because a build folder copied from another place kept
+# that place's absolute paths. It is made again when this file changes.
 CELL_DIR := $(CHECKS_DIR)/cells
 KIT_MODELS := $(filter-out %/dff.v %/empty.v,$(wildcard $(KIT_DIR)/verilog/stdcell/*.v))
 
-$(CELL_DIR)/models.f: $(KIT_MODELS)
+$(CELL_DIR)/models.f: $(KIT_MODELS) scripts/checks.mk
 	rm -rf $(@D) && mkdir -p $(@D)
 	for flavour in L SL; do \
 		prefix=altos_$$(echo $$flavour | tr A-Z a-z)_; \
-		for model in $^; do \
+		for model in $(KIT_MODELS); do \
 			copy=$(@D)/$$(basename $$model | sed "s/_RVT_/_$${flavour}VT_/"); \
 			{ echo "// run-time copy of $$model for the $$flavour cells, made by scripts/checks.mk"; \
 				sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e "s/altos_/$$prefix/g" $$model; } > $$copy; \
-			realpath $$copy >> $@; \
+			echo $$copy >> $@; \
 		done; \
 	done
 
