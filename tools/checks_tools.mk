@@ -12,3 +12,18 @@ endef
 define simulate_activity
 $(POPPY) sim -f $(1) --top $(2) --seed $(3) --activity $(5) --activity-from $(6) $(4)
 endef
+
+# Poppy run of a bench in four states, Poppy's only mode, in which registers
+# and the cells' sequential tables start at X. It stops at a time limit and
+# writes how it ended to a status file.
+# $(1) file list, $(2) bench top, $(3) seed, $(4) plusargs, $(5) limit in ticks of 1 ps,
+# $(6) status file, $(7) threads
+define simulate_four_state
+$(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(7) -timeout $(5) --status $(6) --status-ended $(4)
+endef
+
+# Whether a run of simulate_four_state ended at its time limit
+# $(1) status file
+define reached_limit
+grep -q '^timeout' $(1)
+endef
