@@ -6,7 +6,7 @@
 
 CASES_DIR := build/cases
 CASES := floorplan-check check-reset-paths check-scan check-idle-power check-clocks check-routing \
-	check-layers check-vt $(HANDOFF_CHECKS) lane-count
+	check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
 
 # A case is three variables: damage.CHECK makes the damaged copy in $dir from
 # the recipe in $case, args.CHECK points the check at it, and expect.CHECK
@@ -59,6 +59,10 @@ expect.check-idle-power = ^FAIL: idle power: [0-9.]+ mW idle
 damage.check-vt = sed -f $$case/all_slvt.sed $(FINAL_NETLIST) > $$dir/6_final.v
 args.check-vt = FINAL_NETLIST=$$dir/6_final.v
 expect.check-vt = ^FAIL: SLVT share
+
+damage.check-xcheck = awk -f $$case/core_reset_held_off.awk $(FINAL_NETLIST) > $$dir/6_final.v
+args.check-xcheck = FINAL_NETLIST=$$dir/6_final.v
+expect.check-xcheck = xcheck: [0-9]+: (fetch_ready|rename_valid|commit_valid) is X
 
 # Hand-off views, each replaced in a folder of links
 damage.check-handoff-layers = $(handoff_links) && rm $$dir/handoff/banting_disp.gds && \

@@ -155,3 +155,23 @@ check-gate-enables: $(CELL_DIR)/models.f $(TB_DIR)/files.f
 	! grep -q '^FAIL' $(GATE_DIR)/summary.txt
 
 .PHONY: check-gate-enables
+
+# Four-state run from all X through reset, on the final netlist with the cell
+# models. The bench waits for fetch_ready without a bound, so a netlist that
+# never leaves X would run forever. The run is stopped at ten times its
+# normal length (about 2.5 us) and fails there.
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_LIMIT_PS := 25000000
+XCHECK_THREADS := 4
+
+check-xcheck: $(CELL_DIR)/models.f $(FINAL_NETLIST)
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	{ cat $(CELL_DIR)/models.f; realpath models/*.sv $(FINAL_NETLIST); echo tb/xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+	$(call simulate_four_state,$(XCHECK_DIR)/files.f,xcheck_tb,1,+period_ns=$(TB_PERIOD_NS),$(XCHECK_LIMIT_PS),\
+		$(XCHECK_DIR)/status.txt,$(XCHECK_THREADS)) > $(XCHECK_DIR)/run.log 2>&1 || true
+	{ if $(call reached_limit,$(XCHECK_DIR)/status.txt); then \
+		echo "FAIL: xcheck: the run reached its limit of $(XCHECK_LIMIT_PS) ps"; fi; \
+		grep -h '^xcheck: [0-9]* groups' $(XCHECK_DIR)/run.log || true; \
+		scripts/bench_verdict.sh $(XCHECK_DIR)/run.log 'xcheck of $(FINAL_NETLIST)'; } | tee $(XCHECK_DIR)/summary.txt
+
+.PHONY: check-xcheck
