@@ -386,13 +386,27 @@ sim: bench-verilator bench-simulator
 CI_BENCH := signoff-bench
 CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check
 
-# Floorplan and scan targets, with the flow's variables in the environment
+# Floorplan and scan targets, with the flow's variables in the environment.
+# FLOORPLAN_CHECK_FLOW takes a build's own flow settings (FLOW_VARIANT, and
+# DESIGN_CONFIG where it differs), which also put its log in its own folder.
+# The outline figures come from FLOORPLAN_CHECK_DIE_AREA_MAX,
+# FLOORPLAN_CHECK_ASPECT_MIN and _MAX and FLOORPLAN_CHECK_UTILIZATION_MIN,
+# _MAX and _PLANNED, with the release's as defaults.
 FLOORPLAN_CHECK_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK_LOG ?= check_floorplan
+FLOORPLAN_CHECK_FLOW ?=
 
 floorplan-check: $(FLOORPLAN_CHECK_DESIGN)
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
+	$(ORFS) $(FLOORPLAN_CHECK_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
 		FLOORPLAN_CHECK_DESIGN=$<
+
+# The same check on the final layout, where the halos are judged and the
+# utilization is only reported
+FLOORPLAN_CHECK_FINAL_LOG ?= check_floorplan_final
+
+floorplan-check-final:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DESIGN=$(FINAL_ODB) \
+		FLOORPLAN_CHECK_LOG=$(FLOORPLAN_CHECK_FINAL_LOG)
 
 # Own checks of the final layout, and the protocol models (both outside CI)
 include scripts/checks.mk
@@ -434,5 +448,6 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: placed-check equivalence signoff signoff-release signoff-early signoff-bench sim floorplan-check ci handoff \
+	floorplan-check-final \
 	handoff-release picture \
 	$(HANDOFF_CHECKS)

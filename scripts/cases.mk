@@ -5,8 +5,8 @@
 #   make case-CHECK      one of them
 
 CASES_DIR := build/cases
-CASES := floorplan-check check-reset-paths check-scan check-idle-power check-clocks check-routing \
-	check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
+CASES := floorplan-check floorplan-check-final check-reset-paths check-scan check-idle-power check-clocks \
+	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
 
 # A case is three variables: damage.CHECK makes the damaged copy in $dir from
 # the recipe in $case, args.CHECK points the check at it, and expect.CHECK
@@ -30,6 +30,10 @@ endef
 damage.floorplan-check = $(call layout_edit,$(FLOORPLAN_CHECK_DESIGN),$$dir/3_3_place_gp.odb,$$case/ucode_ram_east.tcl)
 args.floorplan-check = FLOORPLAN_CHECK_DESIGN=$$dir/3_3_place_gp.odb FLOORPLAN_CHECK_LOG=check_floorplan_case
 expect.floorplan-check = ^FAIL: .*(face each other|in the halo of)
+
+damage.floorplan-check-final = $(call layout_edit,$(FINAL_ODB),$$dir/6_final.odb,$$case/flop_in_halo.tcl)
+args.floorplan-check-final = FINAL_ODB=$$dir/6_final.odb FLOORPLAN_CHECK_FINAL_LOG=check_floorplan_final_case
+expect.floorplan-check-final = ^FAIL: [0-9]+ cells in the halo of gen_ucode_ram
 
 damage.check-clocks = $(call layout_edit,$(FINAL_ODB),$$dir/6_final.odb,$$case/port_flop_on_root.tcl)
 args.check-clocks = FINAL_ODB=$$dir/6_final.odb

@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed design, with the flow's settings from the environment
+# Floorplan and scan check of a placed or routed design, with the flow's settings from the environment
 
 set failures 0
 set passes 0
@@ -55,11 +55,52 @@ proc pass_if_clean {before message} {
   }
 }
 
+# An item that cannot be judged on this design is printed as not judged
+set unjudged 0
+
+proc not_judged {message} {
+  global unjudged
+  incr unjudged
+  puts "not judged: $message"
+}
+
 proc finish {} {
-  global failures passes opens
-  puts "floorplan check: $passes passed, $failures failed, $opens open"
+  global failures passes opens unjudged
+  set summary "floorplan check: $passes passed, $failures failed, $opens open"
+  if {$unjudged > 0} {
+    append summary ", $unjudged not judged"
+  }
+  puts $summary
   exit [expr {$failures > 0}]
 }
+
+# Outline figures, the release's unless the environment gives others
+proc figure {name default} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return $default
+  }
+  if {![string is double -strict $::env($name)]} {
+    fail "$name is '$::env($name)', not a number"
+    return $default
+  }
+  return $::env($name)
+}
+
+proc grouped {number} {
+  set text [format %g $number]
+  if {$number == round($number)} {
+    set text [format %d [expr {round($number)}]]
+  }
+  while {[regsub {^(\d+)(\d{3})} $text {\1,\2} text]} {}
+  return $text
+}
+
+set die_area_max [figure FLOORPLAN_CHECK_DIE_AREA_MAX 21400]
+set aspect_min [figure FLOORPLAN_CHECK_ASPECT_MIN 1.5]
+set aspect_max [figure FLOORPLAN_CHECK_ASPECT_MAX 1.7]
+set utilization_min [figure FLOORPLAN_CHECK_UTILIZATION_MIN 51]
+set utilization_max [figure FLOORPLAN_CHECK_UTILIZATION_MAX 53]
+set utilization_planned [figure FLOORPLAN_CHECK_UTILIZATION_PLANNED 52]
 
 # Design
 set design [setting FLOORPLAN_CHECK_DESIGN]
@@ -79,6 +120,16 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Routed layout
+# A design whose signal nets have wires is past repair and the clock tree.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -94,7 +145,7 @@ proc near {a b {tolerance 0.06}} {
 
 # Outline
 # The core is the flow's CORE_AREA, checked below. Its size follows from the
-# utilization, which is held to the planned 52% within one point.
+# starting utilization, which is held around the planned figure.
 lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
@@ -117,10 +168,10 @@ set die_height [expr {$die_top - $die_bottom}]
 set die_area [expr {$die_width * $die_height}]
 set die_aspect [expr {$die_width / $die_height}]
 set message [format "die %.2f x %.2f um, %.0f um2 at an aspect of %.3f" $die_width $die_height $die_area $die_aspect]
-if {$die_area <= 21400.0 && $die_aspect >= 1.5 && $die_aspect <= 1.7} {
+if {$die_area <= $die_area_max && $die_aspect >= $aspect_min && $die_aspect <= $aspect_max} {
   pass $message
 } else {
-  fail "$message, outside at most 21,400 um2 and 1.5 to 1.7"
+  fail "$message, outside at most [grouped $die_area_max] um2 and [format %g $aspect_min] to [format %g $aspect_max]"
 }
 set settings_core [setting CORE_AREA]
 if {$settings_core ne ""} {
@@ -155,10 +206,16 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if {$utilization >= 51.0 && $utilization <= 53.0} {
+# Repair and the clock tree add cells after placement, so a routed layout
+# holds the final utilization, not the starting one. It is printed for the
+# record, and the run on the global placement judges the starting figure.
+if {$routed} {
+  not_judged "final $message, which is not the starting utilization"
+} elseif {$utilization >= $utilization_min && $utilization <= $utilization_max} {
   pass $message
 } else {
-  miss floorplan_utilization "$message, outside 51% to 53% around the planned 52%"
+  miss floorplan_utilization [format "%s, outside %g%% to %g%% around the planned %g%%" $message \
+    $utilization_min $utilization_max $utilization_planned]
 }
 
 # Macros by master and name
@@ -305,7 +362,10 @@ foreach inst $cells {
     incr off_rows
   }
 }
-if {$off_rows > 0} {
+if {$off_rows > 0 && $routed} {
+  fail "$off_rows cells of the routed layout stand off the rows, so its halos and keep-outs cannot be judged"
+  set keepouts {}
+} elseif {$off_rows > 0} {
   puts "skipped: halos and keep-outs, because $off_rows cells stand off the rows (not legalized yet)"
   set keepouts {}
 }
