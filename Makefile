@@ -349,8 +349,53 @@ views: $(MACRO_VIEWS)
 
 # The sign-off command, then the project's own checks of what it does not
 # measure. Every step runs, and any failure fails the target.
-OWN_CHECKS := floorplan-check check-reset-paths check-layers check-routing check-clocks check-scan \
-	check-idle-power check-vt check-gate-enables
+OWN_CHECKS := floorplan-check-final check-reset-paths check-layers check-routing check-clocks check-scan \
+	check-idle-power check-vt check-gate-enables check-xcheck
+
+# Own checks of each build
+# A build named NAME is listed with the prefix of its variables as
+# OWN_CHECK_PREFIX.NAME, and its include sets PREFIX_OWN_CHECKS, the final
+# GDS as PREFIX_FINAL_GDS and the variables that point the checks at its
+# files as PREFIX_CHECK_VARS. make own-checks-NAME brings the final GDS up to
+# date and runs every check in a make of its own, where -o keeps make from
+# building the release's stages for a path that is not its own.
+OWN_CHECK_PREFIX.release := REL
+OWN_CHECK_PREFIX.serialize := SER
+OWN_CHECK_PREFIX.compact := CMP
+
+# $(1) build, $(2) prefix
+define own_checks
+@if [ -z '$(2)' ] || [ -z '$($(2)_FINAL_GDS)' ] || [ -z '$(strip $($(2)_OWN_CHECKS))' ] \
+	|| [ -z '$(strip $($(2)_CHECK_VARS))' ]; then \
+	echo "FAIL: own checks of $(1): no build of this name, or its _OWN_CHECKS, _FINAL_GDS or _CHECK_VARS is not set"; \
+	exit 1; \
+fi
+$(MAKE) --no-print-directory $($(2)_FINAL_GDS)
+@failed=; begin=$$(date +%s); \
+for check in $($(2)_OWN_CHECKS); do \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -o $($(2)_FINAL_GDS) $$check $($(2)_CHECK_VARS); then \
+		echo "passed: $$check on $(1) ($$(( $$(date +%s) - start )) s)"; \
+	else \
+		failed="$$failed $$check"; echo "FAILED: $$check on $(1) ($$(( $$(date +%s) - start )) s)"; \
+	fi; \
+done; \
+if [ -n "$$failed" ]; then \
+	echo "own checks of $(1) failed:$$failed ($$(( $$(date +%s) - begin )) s)"; exit 1; \
+fi; \
+echo "own checks of $(1): all $(words $($(2)_OWN_CHECKS)) passed ($$(( $$(date +%s) - begin )) s)"
+endef
+
+own-checks-%: FORCE
+	$(call own_checks,$*,$(OWN_CHECK_PREFIX.$*))
+
+# Release 1.0.1, whose global placement is checked too for the starting
+# utilization
+REL_OWN_CHECKS = floorplan-check $(OWN_CHECKS)
+REL_FINAL_GDS = $(RESULTS)/6_final.gds
+REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINAL_ODB=$(RESULTS)/6_final.odb \
+	FINAL_SPEF=$(RESULTS)/6_final.spef FINAL_GDS=$(RESULTS)/6_final.gds SCAN_CHAINS=$(RESULTS)/scan_chains.tsv \
+	RESET_NETLIST=$(SYNTH_DIR)/banting_disp.v GATE_RTL='$(RTL_FILES)' GATE_SYNTH_NETLIST=$(SYNTH_DIR)/banting_disp.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # make signoff signs off both builds, release 1.0.1 and the serialize ECO.
@@ -363,9 +408,7 @@ signoff:
 signoff-release: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
+	$(MAKE) --no-print-directory own-checks-release || status=1; \
 	exit $$status
 
 signoff-early: $(RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)

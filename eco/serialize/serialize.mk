@@ -94,22 +94,23 @@ serialize: $(SER_RESULTS)/6_final.gds
 
 .PHONY: serialize
 
-# Sign-off of the ECO configuration, then the own checks on the ECO layout.
-# The checks take the ECO's files through their input variables, and -o keeps
-# make from building the release's final stage for a path that is not its own.
-SER_CHECKS := check-reset-paths check-layers check-routing check-clocks check-scan check-idle-power check-vt
+# Sign-off of the ECO configuration, then the own checks on the ECO layout
+# and the equivalence of its netlist. The checks take the ECO's files, RTL
+# and synthesis through their input variables (own_checks in the Makefile).
+# The ECO keeps the release's floorplan, so its only floorplan check is the
+# one of its final layout.
+SER_OWN_CHECKS = $(OWN_CHECKS) serialize-equivalence
+SER_FINAL_GDS = $(SER_RESULTS)/6_final.gds
 SER_CHECK_VARS = CHECKS_DIR=$(SER_DIR)/checks FINAL_NETLIST=$(SER_RESULTS)/6_final.v \
 	FINAL_ODB=$(SER_RESULTS)/6_final.odb FINAL_SPEF=$(SER_RESULTS)/6_final.spef \
 	FINAL_GDS=$(SER_RESULTS)/6_final.gds SCAN_CHAINS=$(SER_RESULTS)/scan_chains.tsv \
-	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v
+	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SER_RTL_FILES)' \
+	GATE_SYNTH_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v FLOORPLAN_CHECK_FLOW=FLOW_VARIANT=serialize
 
 serialize-signoff: $(SER_RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
 	signoff run $(SER_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_serialize || status=1; \
-	for check in $(SER_CHECKS) serialize-equivalence; do \
-		$(MAKE) --no-print-directory -o $(SER_RESULTS)/6_final.gds $$check $(SER_CHECK_VARS) \
-			|| { status=1; echo "FAILED: $$check (serialize)"; }; \
-	done; \
+	$(MAKE) --no-print-directory own-checks-serialize || status=1; \
 	exit $$status
 
 # Equivalence of the ECO netlist with the patched RTL, with scan held off
