@@ -13,7 +13,7 @@ define simulate_activity
 $(POPPY) sim -f $(1) --top $(2) --seed $(3) --activity $(5) --activity-from $(6) $(4)
 endef
 
-# Poppy run of a bench in four states, Poppy's only mode, in which registers
+# Poppy run of a bench in four states, Poppy's default, in which registers
 # and the cells' sequential tables start at X. It stops at a time limit and
 # writes how it ended to a status file.
 # $(1) file list, $(2) bench top, $(3) seed, $(4) plusargs, $(5) limit in ticks of 1 ps,
