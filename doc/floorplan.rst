@@ -30,6 +30,12 @@ to whole rows of 0.27 um, 414 rows or 111.78 um, and the width then follows
 from the area, 178.2 um, which is exactly 3,300 sites of 0.054 um. The core is
 19,919 um2, so the utilization is 52.0% and the aspect ratio 1.59.
 
+The final layout holds more cells, because repair and the clock tree add
+buffers after placement. ``make floorplan-check-final`` therefore prints the
+final utilization without judging it (53.6% for release 1.0.1), and judges the
+macro halos and the strip under the completion table, which the global
+placement cannot show because its cells are not on rows yet.
+
 The die margin of 2.16 um (eight rows) holds the supply ring, whose two 0.544 um
 straps and 0.096 um gap start 0.3 um outside the core and end 1.48 um out. The
 outer 0.68 um is left to the signal pins, which are 0.2 um deep. The die is

@@ -1061,16 +1061,22 @@ measure:
 - a scan shift simulation through every chain in ``shift`` mode
 - a short four-state simulation from all X through reset, in which no control
   output (``fetch_ready``, ``rename_valid``, ``commit_valid``,
-  ``ring_out_valid``) is unknown after reset
+  ``ring_out_valid``) is unknown after reset, on the RTL and on the final
+  netlist with the kit's cell models (``make check-xcheck``)
 - idle power against full-load power
 - the Vt mix
-- utilization and outline
+- utilization and outline, with the starting utilization taken at global
+  placement and the halos judged on the final layout
 - pin sides
 - clock insertion delay at the port registers, and the macro clocks' lead over
   their driving registers
 - the root clock gates' edges against the counts of `Stop and wake counts`_,
   on the RTL and on the synthesized and final netlists (``make
   check-gate-enables``)
+
+Every one of these runs on the final layout of each build, with that build's
+own RTL, synthesis and netlists. Release 1.0.1 is also checked at global
+placement, and release 1.1 keeps its floorplan.
 
 Status
 ------

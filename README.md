@@ -165,12 +165,16 @@ versions and which one runs each step.
 | `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
 | `make check-gate-enables` | The root clock gates' edges against the stop and wake counts of the specification, on the RTL and on the synthesized and final netlists |
+| `make check-xcheck` | The four-state run from all X through reset on the final netlist with the kit's cell models (`make bench-xcheck` runs it on the RTL) |
+| `make floorplan-check` | Outline, macros, pins, supply pins, layers and scan chains of the global placement, with the starting utilization (also in CI) |
+| `make floorplan-check-final` | The same on the final layout, where the halos are judged and the utilization is reported but not judged |
 | `make check-scan check-idle-power check-clocks check-routing check-layers check-vt` | The project's own checks of the final layout |
+| `make own-checks-release`, `make own-checks-serialize` | Every own check on that build's final layout, with the build's own RTL, synthesis and netlists, results in `build/checks` and `build/serialize/checks` (part of `make signoff`) |
 | `make cells-by-unit` | Cells of each module, from a synthesis that keeps the hierarchy |
 | `make picture` | Redraws `runs/layout.png` from the final layout |
 | `make model` | The protocol models (outside CI) |
 | `make serialize` | Release 1.1: the serialize ECO on the routed layout, to GDS (also part of `make`) |
-| `make serialize-signoff` | Release 1.1's sign-off and the own checks on the ECO layout (also part of `make signoff`) |
+| `make serialize-signoff` | Release 1.1's sign-off, then every own check on the ECO layout and the equivalence of its netlist (also part of `make signoff`) |
 | `make serialize-bench` | The 1.1 testbench in Verilator, its 12 runs and two own runs |
 | `make serialize-control-zero` | The attempt to prove the ECO netlist with the control at 0 equal to the release's (outside CI) |
 | `make prove-variants` | Each patched RTL copy in `tests/cases/variants`, synthesized and checked for equivalence with the design (outside CI) |
