@@ -246,7 +246,7 @@ endef
 
 # make handoff writes the views of both builds, release 1.0.1 in build/handoff
 # and the serialize ECO in build/handoff_serialize.
-handoff: handoff-release serialize-handoff
+handoff: handoff-release serialize-handoff compact-handoff
 
 handoff-release: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
@@ -398,12 +398,15 @@ REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINA
 	RESET_NETLIST=$(SYNTH_DIR)/banting_disp.v GATE_RTL='$(RTL_FILES)' GATE_SYNTH_NETLIST=$(SYNTH_DIR)/banting_disp.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# make signoff signs off both builds, release 1.0.1 and the serialize ECO.
+# make signoff signs off the three builds: release 1.0.1, the serialize ECO
+# and the compact derivative. The layouts are brought up to date first, one
+# stage at a time, and the three runs then go side by side, since each takes
+# most of an hour on a few cores.
+SIGNOFF_BUILDS := signoff-release serialize-signoff compact-signoff
+
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory serialize-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-inputs
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_BUILDS)
 
 signoff-release: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \
@@ -468,6 +471,10 @@ include eco/serialize/serialize.mk
 # Release 1.2, the compact derivative
 include flow/compact/compact.mk
 
+# What the three sign-off runs read, built before they start side by side
+signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(MACRO_VIEWS) \
+	$(CELL_DIR)/models.f
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
@@ -494,7 +501,7 @@ ci:
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: placed-check equivalence signoff signoff-release signoff-early signoff-bench sim floorplan-check ci handoff \
+.PHONY: placed-check equivalence signoff signoff-inputs signoff-release signoff-early signoff-bench sim floorplan-check ci handoff \
 	floorplan-check-final \
 	handoff-release picture \
 	$(HANDOFF_CHECKS)

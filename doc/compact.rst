@@ -87,54 +87,64 @@ across its channel. The smaller core changes three spaces:
      - 66.7 um
      - 48.0 um
 
-The band under the store holds the ring station, the reset synchronizers and
-the clock entry at its west end, and part of the crossbar and output register
-further east, under the rename pins. It is the place where the release's
+The band under the store holds the ring station, the reset synchronizers, the
+clock entry and the microcode sequencer. It is the place where the release's
 trials overflowed once it was 18 um high (run record *Outline closure*, r10
-and r11), so ``microcode_gap`` in the settings can give it up to 6 um more at
-the cost of the rows between the store and the buffer group. The floorplan
-script stops if less than 16 um of rows would remain under the store.
+and r11), and the compact trials found the same (see Routing below). The
+floorplan script stops if less than 16 um of rows would remain under the
+store.
 
 Pins
 ----
 
-The pin spans and the order along each edge are the release's, taken from the
-macro groups by the same script, so the integration's pin order holds. Each
-interface is spread evenly over the free tracks of its span, with a free
-track between neighbours on a layer.
+The pins keep the release's sides and the order along each edge, so the
+integration's pin order holds. Two spans moved, both to take traffic off the
+west half of the core, where the trials of run record *Compact derivative*
+found the overflow:
+
+- Each buffer pair's two fetch slots (80 pins) stand over the pair's pin
+  channel, 1 um beyond its edges, and the group's own bits (valid, ready,
+  address and slot valids) between the buffer groups. The input registers sit
+  in the channels beside the write pins, and no fetch wire crosses a buffer
+  macro on M6.
+- The rename span runs from the middle of the microcode row to the middle of
+  the completion table. Its east part reaches the pins over the table on M5
+  and M7, which are free over the macros, so the output register stands east
+  of the band under the microcode row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 18 12 20
+   :widths: 10 42 16 12 20
 
    * - Edge
      - Span
      - Layers
      - Pins
-     - Free slots (release)
+     - Free slots
    * - North
-     - the whole edge, 2 um clear of each corner (155.5 um)
+     - over each buffer pair's channel (four spans of 12.1 um), and between
+       the buffer groups, 2 um clear of each (44.0 um)
      - M5, M7
-     - 394
-     - 2,282 (2,558)
+     - 4 x 80, 74
+     - 174 to 183 each, 648
    * - South
-     - from the middle of the microcode store to 2 um short of the completion
-       table (57.2 um)
+     - from the middle of the microcode row to the middle of the completion
+       table (87.0 um)
      - M5, M7
      - 514
-     - 843 (1,119)
+     - 1,285
    * - East
      - between the completion table and the east buffer group, 2 um clear of
        each (35.9 um)
      - M4, M6
      - 352
-     - 464 (619)
+     - 464
    * - West
      - from 1 um over the core's south edge to 2 um under the microcode store
        (16.8 um)
      - M4, M6
      - 77
-     - 223 (380)
+     - 223
 
 The supply pins are the ring's M7 sides on the east and west edges, as in the
 release.
@@ -170,8 +180,22 @@ Routing
 
 At 60% row fill, placement cannot spread cells to relieve congestion, so the
 release's lever (a placement density of 0.50, below the compact rows' fill)
-is gone. Global routing overflow is worked at its causes instead: the channel
-mouths, where the pin channels of a macro pair open onto the rows, and the
-band under the microcode store. The levers are the height of that band
-(``microcode_gap``), partial placement blockages at the channel mouths, and the
-placement density. Detailed routing must end with 0 violations.
+is gone. The density is 0.62, just over what the rows need. Global routing
+overflow was worked at its causes instead, in trials judged at global route
+(run record *Compact derivative*):
+
+- The gap under the west buffer group stays 10 um. Closing it to 4 um, for a
+  taller band under the microcode row, took the rows where the buffer's pin
+  channels drain and raised the overflow fivefold.
+- A partial blockage caps the cell density at 45% in the band under the
+  microcode row and at 50% in the rows between the row and the west buffer
+  group. The placer then keeps the decode lanes in the middle instead of
+  pulling them into the band towards the sequencer and the output register.
+  The caps only steer global placement, and ``flow/compact/gplace.tcl``
+  removes them after it, because detailed placement refuses the tap and end
+  cells that stand under a partial blockage.
+- The rename and fetch spans above.
+
+Global routing ends with 56 gcell edges one track over the adjusted capacity,
+all with free tracks left, down from 287 on the plan's first floorplan.
+Detailed routing ends with 0 violations.

@@ -101,6 +101,31 @@ compact-route: $(CMP_RESULTS)/5_routed.odb
 # make builds release 1.2 with the releases before it
 all: compact
 
+# Own checks of the derivative: the floorplan check on its global placement
+# with the derivative's outline figures, then every check on its final layout
+CMP_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=compact DESIGN_CONFIG=$(CMP_CONFIG_MK)' \
+	FLOORPLAN_CHECK_DIE_AREA_MAX=17100 FLOORPLAN_CHECK_UTILIZATION_MIN=65 \
+	FLOORPLAN_CHECK_UTILIZATION_MAX=66 FLOORPLAN_CHECK_UTILIZATION_PLANNED=65
+CMP_OWN_CHECKS = floorplan-check $(OWN_CHECKS)
+CMP_FINAL_GDS = $(CMP_RESULTS)/6_final.gds
+CMP_CHECK_VARS = CHECKS_DIR=$(CMP_DIR)/checks FINAL_NETLIST=$(CMP_RESULTS)/6_final.v \
+	FINAL_ODB=$(CMP_RESULTS)/6_final.odb FINAL_SPEF=$(CMP_RESULTS)/6_final.spef \
+	FINAL_GDS=$(CMP_RESULTS)/6_final.gds SCAN_CHAINS=$(CMP_RESULTS)/scan_chains.tsv \
+	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SER_RTL_FILES)' \
+	GATE_SYNTH_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v \
+	FLOORPLAN_CHECK_DESIGN=$(CMP_RESULTS)/3_3_place_gp.odb $(CMP_FLOORPLAN_SETTINGS)
+
+# Sign-off of banting_disp_compact alone, then the own checks
+compact-signoff: $(CMP_RESULTS)/6_final.gds $(MACRO_VIEWS)
+	status=0; \
+	signoff run $(CMP_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_compact || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
+	exit $$status
+
+# The floorplan check on the global placement, for CI
+compact-floorplan-check: $(CMP_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -o $< floorplan-check FLOORPLAN_CHECK_DESIGN=$< $(CMP_FLOORPLAN_SETTINGS)
+
 # Sign-off's early items on the global placement, for CI
 compact-early: $(CMP_RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
 	signoff run $(CMP_CONFIG) --early $(CMP_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/signoff_early_compact
@@ -110,7 +135,7 @@ compact-handoff: $(CMP_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -o $(CMP_RESULTS)/6_final.gds handoff-release RESULTS=$(CMP_RESULTS) \
 		HANDOFF_DIR=build/handoff_compact HANDOFF_SIGNOFF=$(CI_DIR)/signoff_compact
 
-.PHONY: compact-early compact-handoff
+.PHONY: compact-signoff compact-floorplan-check compact-early compact-handoff
 
 # The derivative's layout picture for the README
 compact-picture: $(CMP_RESULTS)/6_final.gds

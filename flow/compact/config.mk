@@ -20,6 +20,6 @@ export POST_PDN_TCL = flow/compact/pins.tcl
 
 # Placement
 # The rows outside the macros, halos and strips are about 60% full, so the
-# target density is the platform's 0.6 and spreading is not a lever.
+# density is set just over what they need and spreading is not a lever.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/compact/gplace.tcl
