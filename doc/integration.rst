@@ -20,12 +20,16 @@ the hand-off views are the reference for every figure of the layout.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.0.1 into ``build/handoff``, and
+``make handoff`` writes every view of release 1.0.1 into ``build/handoff``,
 then the same views of release 1.1 (the serialize ECO) into
-``build/handoff_serialize``. Release 1.1 has the same ports, pins, pin order,
-outline and start-cell placement, so its abstract differs from release 1.0.1's
-only in its header, and its timing views, netlist, SPEF and GDS are its own.
-The figures below are those of release 1.0.1. Release 1.1's are in the README.
+``build/handoff_serialize``, and those of release 1.2 (the compact derivative)
+into ``build/handoff_compact``. Release 1.1 has the same ports, pins, pin
+order, outline and start-cell placement, so its abstract differs from release
+1.0.1's only in its header, and its timing views, netlist, SPEF and GDS are its
+own. Release 1.2 has the same ports, port sides and pin order along each edge
+on a smaller outline, so every one of its views is its own (see `The compact
+derivative`_). The figures below are those of release 1.0.1. Release 1.1's and
+1.2's are in the README.
 
 .. list-table::
    :header-rows: 1

@@ -38,3 +38,19 @@ outline_r15,6_final,,,,,17,0,,trial after 930d609 (not committed),outline_closur
 outline_r14,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,583a183 flow with the ECO stage of 34f2004,outline_closure.rst
 release_1_0_1,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,7356a76,release_1_0_1.rst
 eco_serialize,6_final,6_final (sign-off),15.5,0.0,7.3,,0,5074.9,e59496b (ECO on the layout of 7356a76),eco_serialize.rst
+compact_t1,5_1_grt,4_1_cts (repair estimate),19.5,0.0,5.8,287,0,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t2,5_1_grt,4_1_cts (repair estimate),22.2,0.0,5.3,1494,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t3,5_1_grt,4_1_cts (repair estimate),23.4,0.0,5.4,815,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t4,5_1_grt,4_1_cts (repair estimate),24.0,0.0,5.1,789,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t6,5_1_grt,4_1_cts (repair estimate),30.8,0.0,5.7,336,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t5,5_1_grt,4_1_cts (repair estimate),-4.6,-4.6,5.0,281,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t7,5_1_grt,4_1_cts (repair estimate),21.8,0.0,6.2,176,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t8,5_1_grt,4_1_cts (repair estimate),21.2,0.0,5.6,296,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t10,5_1_grt,4_1_cts (repair estimate),22.0,0.0,5.1,319,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t11,5_1_grt,4_1_cts (repair estimate),20.8,0.0,5.1,503,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t12,5_1_grt,4_1_cts (repair estimate),19.6,0.0,5.4,133,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t13,5_1_grt,4_1_cts (repair estimate),32.2,0.0,5.1,168,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t14,5_1_grt,4_1_cts (repair estimate),21.9,0.0,6.3,66,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t16,5_1_grt,4_1_cts (repair estimate),21.9,0.0,6.3,66,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t17,5_1_grt,4_1_cts (repair estimate),20.9,0.0,5.9,56,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+compact_t18,5_1_grt,4_1_cts (repair estimate),10.3,0.0,5.1,72,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
