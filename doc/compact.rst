@@ -162,18 +162,26 @@ stays about 6.1 mV, since W / H is unchanged, while every macro term grows by
 111.8 / 99.9, to about 13.1 mV. A sheet model of this arrangement reads about
 20.4 mV (2.9%), so the margin is under 1 mV before the rows' 1.5 times higher
 current density adds to the drop down to the rails. Every microcode pair
-therefore stays in the west row, and the first global placement gets a static
-IR run, with the macros as current sources, before placement work goes on.
-If it reads over 2.8%, M7 ties at a finer pitch come first, because M7 keeps
-the most free tracks, and M4 straps over the rows second.
+therefore stays in the west row, and the first placed floorplan got a static
+IR run, with the macros as current sources, before placement work went on.
+
+That run read 19.75 mV (2.82%) on VDD, with the worst point on the north edge
+between the buffer groups, and sign-off's IR items on the same floorplan,
+routed, read 2.87% and 2.86%. The grid was kept as it is. M6 at a higher
+share would take horizontal tracks from the very layers that the overflow
+lacks, and finer M7 ties gain only about 0.4 mV. The final layout reads 2.90%
+on VDD and 2.88% on VSS in sign-off, which leaves the chip's grid well under
+1 mV (*Banting-disp integration notes*, The compact derivative).
 
 Clock
 -----
 
 ``clk`` enters on the west edge under the microcode store, as in the release,
-and the clock tree scripts are the release's. The macro legs are shorter, since
-every pair is nearer its tap, so the inverter padding that sets each pair's
-lead at FF comes out smaller.
+and the clock tree scripts are the release's, which find the macro pairs and
+their registers by query and pad each leg to its lead window at FF. On the
+final layout the macros lead their registers by 41.4 to 50.4 ps at FF. The
+west buffer pair ``gen_ibuf_ram[2]`` and ``[3]`` came out 3.3 ps above its
+placement estimate, 0.4 ps over the 50 ps of the window.
 
 Routing
 -------

@@ -571,3 +571,50 @@ reasons: the router rule item, which stops on the derived technology
 reads figures that the command does not measure. ``make check-routing`` finds
 no router marker on M1 to M7, and ``make floorplan-check`` holds the die's area
 and aspect (182.52 x 116.10 um, 1.572) in their place.
+
+The compact derivative
+----------------------
+
+Release 1.2 is the block on a die of 163.836 x 104.22 um (core 159.516 x 99.90
+um, 2.16 um inside the die on every side), built from release 1.1's RTL. Its
+ports, port sides, supply pins and the order of the pins along each edge are
+those of the releases before it, and its behaviour at the ports is release
+1.1's. The places of the pins differ, so the chip takes them from
+``build/handoff_compact/banting_disp.lef``:
+
+- each buffer pair's two fetch slots stand over the pair's pin channel
+  (slots 0 and 1 over x 9.5 to 21.6 um, and so on), and the group's own fetch
+  bits between the buffer groups;
+- the rename pins run from the middle of the microcode row to the middle of
+  the completion table (x 46.8 to 133.8 um);
+- the east and west spans are the release's, fitted to the smaller edges.
+
+The supply pins are the M7 straps on the east and west edges, as before. In the
+recorded run of the derivative, sign-off measured at 50.8 mW on the sustained
+workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Rail
+     - Drop
+     - Share of 0.7 V
+     - Worst place (um)
+   * - ``VDD``
+     - 20.3 mV
+     - 2.90%
+     - 117.1, 99.1, a hold buffer in the pin channel of ``gen_ibuf_ram[4]``
+       and ``[5]``, near the north edge
+   * - ``VSS``
+     - 20.2 mV
+     - 2.88%
+     - 72.0, 36.7, ``clkdelay_trunk4407``, a buffer of the clock trunk in the
+       channel of ``gen_ucode_ram[2]`` and ``[3]``
+
+The derivative thus uses 2.9% of its 3%, and with 3% in all from the chip's
+supply to the cells the chip's grid keeps only 0.7 mV on ``VDD`` and 0.8 mV
+on ``VSS`` at the block's pins. A chip that places the derivative needs a
+budget that gives the block's level its own share, or feeds its M7 pins with
+less drop than that. The figures rest on the macros' typical-only views and
+are estimates.

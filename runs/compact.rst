@@ -34,9 +34,20 @@ registers), as the review of the plan expected (*Banting-disp design review*,
 P2). The release's first placed floorplan read 20.3 mV in the same run and
 19.4 mV in sign-off, so the grid was kept. Sign-off's power and IR items
 could not run on the placed floorplan: they stop with "extraction found no
-routed net" (run ``signoff_ir_fp``, 1,320 s). They were run instead on the same
-floorplan routed (t1 routed to the end, ``-D stage=plan_routed``), with the
-result given below.
+routed net" (run ``signoff_ir_fp``, 1,320 s). They were run instead on the
+same floorplan routed to its final stage (t1, ``-D stage=plan_final``; a
+first try on the routed database before the final stage stopped because 68
+macro clock cells had no supply connection yet)::
+
+    PASS  ir           2 of 2 items passed, 2010 s
+    drop/VDD pass 2.8721 % (at most 3), 20.1 mV at clkbuf_2_0_0__06747_ (71.928, 49.95)
+    drop/VSS pass 2.8607 % (at most 3), 20 mV at macroclk_gen_ucode_ram3 (72.036, 62.64)
+
+Both worst points lie in the pin channel of the microcode pair 2/3, the load
+that stands furthest from the west edge, as in the release. The final layout
+reads 2.90% and 2.88% (below), with the VDD point moved to the pin channel of
+``gen_ibuf_ram[4]`` and ``[5]`` on the north edge, where the fetch input
+registers of slots 4 and 5 now stand.
 
 Trials
 ------
@@ -153,3 +164,124 @@ Every edge is one track over, and detailed routing ends with 0 violations.
 Closing the first two would take more M6 over the microcode row, which the
 grid needs for the IR drop. The third is the gap that t2 showed cannot shrink,
 and it cannot grow without taking the band under the microcode row.
+
+Final layout
+------------
+
+The build of 5db7a07 (the t17 settings) went to GDS in 2 min 43 s at 8
+threads. The ECO stage on the routed database found nothing to repair::
+
+    eco: setup 29.1 ps, hold 6.7 ps, 0 slew and 0 capacitance violations
+    eco: nothing to repair
+
+A full sign-off run on it (``signoff_full1``, 59 min 41 s alone on the
+machine, 5.3 GB at most in one process) passed every check but the router
+rule item, which stopped on DRT-0233 as on both releases, and the record
+item, which needs the first recorded run::
+
+    PASS  slack        42 of 42 items passed, 321 s
+    PASS  lvs          7 of 7 items passed, 370 s
+    PASS  drc          3 of 3 items passed, 2143 s
+    PASS  gatesim      24 of 24 items passed, 2273 s
+    PASS  mutants      2 of 2 items passed, 3153 s
+    PASS  power        4 of 4 items passed, 3453 s
+    PASS  ir           2 of 2 items passed, 3562 s
+            drop/VDD pass 2.9001 % (at most 3), 20.3 mV at hold5095 (117.099, 99.09)
+            drop/VSS pass 2.8831 % (at most 3), 20.2 mV at clkdelay_trunk4407 (72.036, 36.72)
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... die_area_um2=17075 core_area_um2=15936 cell_area_um2=5067 wire_length_um=3.4307e+05
+             power_mw=50.786 period_ns=1.111 setup_slack_ns=0.032955 hold_slack_ns=0.00641 ...
+
+The worst setup path at SS runs from ``flush_tag[1]`` (555 ps input budget)
+through the flush compare into ``u_gct.entry_free``, at +33.0 ps. The
+group-rule loop follows at +38.4 ps (``u_former.oldest_q[1]`` to
+``u_ibuf_ctrl.rows_used_q[2]``). In release 1.1 the loop's worst path passed
+four gates of the ECO's patch (+15.5 ps); here synthesis builds the loop with
+the control term from the start. Hold is worst at FF, +6.4 ps from
+``u_rows.instr_q[3][123]`` to ``u_rows.instr_q[2][123]``, a row register
+loaded from the next row.
+
+Rebuilt from the committed flow after a comment-only change of
+``flow/compact/config.mk``, the final DEF was the same (sha256
+``f091bec91613``), so the flow repeats exactly.
+
+The own checks on the final layout (``make own-checks-compact``, 146 s) all
+passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Floorplan, global placement
+     - 12 passed: utilization 65.1% (4,749 um2 of cells, 5,618 um2 of
+       macros), die 17,075 um2 at 1.572
+   * - Floorplan, final layout
+     - 12 passed, utilization not judged (not the starting figure); no cell
+       in the 17 halos and keep-outs
+   * - Reset paths, removed layers, router rules
+     - pass; 0 shapes on M8, M9, V7, V8; 0 markers on M1 to M7
+   * - Clocks
+     - port skew 11.1 ps at SS and 8.8 ps at FF; macro lead at FF 41.4 to
+       50.4 ps (``gen_ibuf_ram[2]``, 0.4 ps over the window), at SS 62.2 to
+       84.9 ps
+   * - Scan shift
+     - 16 chains (15 of 359 or 360 flops on ``clk``, one of 309 on
+       ``ring_clk``) shift
+   * - Idle power
+     - 0.826 mW idle against 14.829 mW at full load, 5.6%
+   * - Vt mix
+     - SLVT 6.5% of 36,241 cells
+   * - Gate enables
+     - 76 checks, 0 misses, on the RTL, the synthesized and the final netlist
+   * - Four-state reset run
+     - pass on the final netlist
+
+The hand-off views (``make compact-handoff``) passed their own checks: 0
+shapes on the removed layers, 1,339 abstract pins in port order with the
+layout's shapes (394 north, 514 south, 352 east, 77 west), nothing above M7,
+four timing models with the netlist's 1,337 signal ports, and the four
+constraint files read in plain OpenSTA (setup +30.1 ps at SS, hold +6.7 ps at
+FF in the functional mode).
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (ECO on 1.0.1)
+     - Release 1.2
+   * - Die, core
+     - 21,191 um2, 19,919 um2
+     - 17,075 um2, 15,936 um2
+   * - Starting utilization
+     - 52.1%
+     - 65.1%
+   * - Setup at SS (WNS), TNS
+     - +15.5 ps, 0
+     - +33.0 ps, 0
+   * - Hold at FF, at SS
+     - +7.3 ps, +26.1 ps
+     - +6.4 ps, +20.6 ps
+   * - Global routing overflow before detailed routing
+     - 4 edges
+     - 56 edges
+   * - Detailed routing violations, DRC
+     - 0, pass
+     - 0, pass
+   * - IR drop VDD, VSS
+     - 2.78%, 2.71%
+     - 2.90%, 2.88%
+   * - Power at the sustained workload
+     - 50.73 mW
+     - 50.79 mW
+   * - Wire length (sign-off)
+     - 350,917 um
+     - 343,070 um
+   * - Cells, cell area
+     - 36,299, 5,075 um2
+     - 36,241, 5,067 um2

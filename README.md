@@ -12,7 +12,10 @@ out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.1 (commit e59496b,
+The design is **not signed off**. Release 1.2 (commit 62c87fb,
+`runs/compact.rst`) is the compact derivative: release 1.1's function laid
+out again from synthesis on a 17,075 um2 die at 65% starting utilization,
+described below. Release 1.1 (commit e59496b,
 `runs/eco_serialize.rst`) adds a bring-up control, the serialize bit of ring
 register 1, as an ECO on the routed layout of release 1.0.1, and is described
 below. Release 1.0.1 (commit 7356a76,
@@ -107,6 +110,54 @@ recorded run).
 | ECO goals | cells added at most 100, moved 0, nets rerouted at most 500 | not applicable | 95, 0, 180 |
 | Router rules | no marker | open (tool); own check 0 markers | open (tool); own check 0 markers |
 
+## Release 1.2: the compact derivative
+
+Release 1.2 has release 1.1's function, the serialize control included, on a
+smaller outline for the cost-reduced chip (*Banting-disp compact derivative*).
+It is a full build from the synthesis of the same patched RTL: a core of
+159.516 x 99.90 um at 65.1% starting utilization, a die of 163.836 x 104.22 um
+(17,075 um2, 19% less than the release's), with the same ports, port sides and
+pin order along each edge. The release's macro arrangement is kept. Global
+routing overflow was worked at its causes in trials judged at global route:
+density caps on the band under the microcode row and on the rows above it,
+the rename span reaching under the completion table, and each buffer pair's
+fetch pins over its pin channel took the overflow from 287 to 56 gcell edges,
+each one track over the adjusted capacity with free tracks left, and detailed
+routing ends with 0 violations (`runs/compact.rst`). `make compact` builds it,
+`make compact-signoff` signs it off alone with its own checks, and `make
+signoff` and `make handoff` cover all three builds. The configuration
+`signoff/banting_disp_compact.toml` includes the locked limits of the
+derivative, which add a die of at most 17,100 um2 to the block's. Sign-off
+gives SIGNOFF OPEN for it, with the router rule item alone open for the same
+fault of the command, so release 1.2 is **not signed off** either.
+
+![Routed layout of release 1.2](runs/compact_layout.png)
+
+The figures of all three builds come from `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone at 62c87fb (`runs/compact.rst`, The
+recorded run, and `runs/signoff.csv`), with the own checks that it runs on each
+final layout. Release 1.0.1's final DEF there has the digest 209ca675d5a9, as
+before.
+
+| Target | Limit | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Die area | at most 17,100 um2 (1.2), 21,400 um2 (1.1) | 21,191 um2 | 17,075 um2 |
+| Starting utilization | at least 65% (1.2), 52% (1.1) | 52.1% | 65.1% |
+| Aspect, long edges N and S | 1.5 to 1.7 | 1.572 | 1.572 |
+| Setup at SS | 1.111 ns | +15.5 ps | +33.0 ps |
+| Hold at FF, SS | uncertainty 8 ps | +7.3, +26.1 ps | +6.4, +20.6 ps |
+| Throughput, latency | 5,000 operations per 1,000 cycles, at most 10 cycles | 5,000, 6 | 5,000, 6 |
+| Static IR drop | 3% per rail | 2.78%, 2.71% | 2.90%, 2.88% (estimate) |
+| Idle power | 15% of full load | 5.7% | 5.6% |
+| SLVT share | at most 25% | 6.3% | 6.5% |
+| Scan | 16 chains under 500 flops | all shift | all shift |
+| Port skew | 30 ps | 7.7, 12.9 ps | 11.1, 8.8 ps |
+| Macro clock lead at FF | 40 to 50 ps | 40.9 to 50.1 ps | 41.4 to 50.4 ps |
+| Global routing overflow | none | 4 edges | 56 edges, all with free tracks |
+| DRC, LVS, removed layers | pass, no shape on M8, M9, V7, V8 | pass | pass |
+| Testbench, coverage, mutants | 90%; 85% and 70% | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
+| Router rules | no marker | open (tool); own check 0 markers | open (tool); own check 0 markers |
+
 ## Open items
 
 - Sign-off's router rule check stops on the derived technology (DRT-0233 on the
@@ -143,6 +194,13 @@ recorded run).
   serialize-control-zero`), gave no answer within 701 s. The loop's worst path
   at SS now passes four of the patch's gates, and setup fell from +33.9 to
   +15.5 ps. The 1.1 testbench did not run in the simulator.
+- Release 1.2: global routing ends with 56 gcell edges one track over the
+  adjusted capacity, over the east sides of the microcode pair 2/3 and in the
+  rows above the microcode row (`runs/compact.rst`, Overflow left). Static IR
+  drop reads 2.90% on VDD, which leaves the chip's grid 0.7 mV of the 3% unless
+  the chip's budget gives the block's level a share of its own (*Banting-disp
+  integration notes*, The compact derivative). The macro clock lead at FF is
+  50.4 ps at `gen_ibuf_ram[2]`, 0.4 ps over the specification's window.
 - The RTL changed after the freeze for review cases R20 to R22
   (`doc/design_review.rst`). The equivalence check of the old and new flush
   compare gave no answer within 1,800 s (`runs/mutants.rst`), and the
@@ -157,10 +215,10 @@ versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check |
+| `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the release and on the compact derivative's global placement |
 | `make` | Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off run on both final layouts, release 1.0.1 and the serialize ECO, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make handoff` | The hand-off views in `build/handoff`, and those of release 1.1 in `build/handoff_serialize` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
+| `make signoff` | The whole sign-off run on the three final layouts, release 1.0.1, the serialize ECO and the compact derivative, side by side, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make handoff` | The hand-off views in `build/handoff`, those of release 1.1 in `build/handoff_serialize` and those of release 1.2 in `build/handoff_compact` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
 | `make sim` | The testbench in Verilator and in the simulator |
 | `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
 | `make check-reset-paths` | Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI) |
@@ -177,6 +235,11 @@ versions and which one runs each step.
 | `make serialize-signoff` | Release 1.1's sign-off, then every own check on the ECO layout and the equivalence of its netlist (also part of `make signoff`) |
 | `make serialize-bench` | The 1.1 testbench in Verilator, its 12 runs and two own runs |
 | `make serialize-control-zero` | The attempt to prove the ECO netlist with the control at 0 equal to the release's (outside CI) |
+| `make compact` | Release 1.2: the compact derivative from the serialize RTL's synthesis to GDS (also part of `make`) |
+| `make compact-signoff` | Release 1.2's sign-off and its own checks (also part of `make signoff`) |
+| `make compact-handoff` | Release 1.2's hand-off views in `build/handoff_compact` (also part of `make handoff`) |
+| `make compact-picture` | Redraws `runs/compact_layout.png` from the derivative's final layout |
+| `make own-checks-release`, `own-checks-serialize`, `own-checks-compact` | Every own check on one build's final layout |
 | `make prove-variants` | Each patched RTL copy in `tests/cases/variants`, synthesized and checked for equivalence with the design (outside CI) |
 | `make check-cases` | Each own check on a damaged copy of its input, made by the recipes in `tests/cases`. It passes only when every check fails with its expected failure line (outside CI, after `make` and `make handoff`) |
 
@@ -197,3 +260,4 @@ versions and which one runs each step.
 | `doc/` | Specification, interface, floorplan, design review, integration notes |
 | `runs/` | The run table, run records and the layout picture |
 | `eco/serialize/` | Release 1.1: the RTL and testbench patches, the ECO scripts, its design file and make include |
+| `flow/compact/` | Release 1.2: the derivative's flow settings, its floorplan, pin and grid scripts, their settings and its make include |
