@@ -400,13 +400,15 @@ REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINA
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # make signoff signs off the three builds: release 1.0.1, the serialize ECO
 # and the compact derivative. The layouts are brought up to date first, one
-# stage at a time, and the three runs then go side by side, since each takes
-# most of an hour on a few cores.
+# stage at a time, and the runs then go two side by side, since each takes
+# most of an hour on a few cores. Three side by side, beside CI, ran out of
+# memory (47 GB), and the kernel stopped one of them.
 SIGNOFF_BUILDS := signoff-release serialize-signoff compact-signoff
+SIGNOFF_JOBS := 2
 
 signoff:
 	$(MAKE) --no-print-directory signoff-inputs
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_BUILDS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_BUILDS)
 
 signoff-release: $(RESULTS)/6_final.gds $(MACRO_VIEWS)
 	status=0; \

@@ -285,3 +285,18 @@ Against release 1.1
    * - Cells, cell area
      - 36,299, 5,075 um2
      - 36,241, 5,067 um2
+
+What was not run
+----------------
+
+- The derivative's testbench runs are sign-off's (Verilator, gate-level
+  simulation, coverage and mutants). The simulator did not run the 1.1
+  testbench on the derivative.
+- ``make check-cases`` was not run on the derivative's layout. Each own check
+  was seen to fail on its damaged input on the release's build.
+- No own equivalence run (``make equivalence``) on the derivative: sign-off's
+  equivalence item proves its final netlist against the patched RTL.
+- The proof of release 1.1 with the control held at 0 (``make
+  serialize-control-zero``) was not tried again.
+- The grid was not changed for more IR margin, and the macro clock windows of
+  the clock tree script were not tuned for the derivative's west buffer pair.

@@ -217,7 +217,7 @@ versions and which one runs each step.
 |---|---|
 | `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the release and on the compact derivative's global placement |
 | `make` | Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off run on the three final layouts, release 1.0.1, the serialize ECO and the compact derivative, side by side, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | The whole sign-off run on the three final layouts, release 1.0.1, the serialize ECO and the compact derivative, two at a time, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make handoff` | The hand-off views in `build/handoff`, those of release 1.1 in `build/handoff_serialize` and those of release 1.2 in `build/handoff_compact` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of `make signoff` (*Banting-disp integration notes*, Rebuilding the views) |
 | `make sim` | The testbench in Verilator and in the simulator |
 | `make lane-count` | Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code |
