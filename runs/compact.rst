@@ -286,6 +286,85 @@ Against release 1.1
      - 36,299, 5,075 um2
      - 36,241, 5,067 um2
 
+The recorded run
+----------------
+
+A clean clone at 62c87fb ran ``make signoff SIGNOFF_FLAGS=--record``. It
+built every layout from the committed files (release 1.0.1, the serialize ECO
+on it, and the derivative), then started the three sign-off runs side by
+side, each followed by its own checks. CI was running on the machine at the
+same time, and ten minutes into the runs the kernel ran out of memory and stopped the
+serialize run (``Killed signoff run signoff/banting_disp_serialize.toml``, an
+out-of-memory kill of its 5.6 GB process). The other two ran to the end, and
+the whole command took 92 min and exited with 2 for the stopped run. ``make
+serialize-signoff SIGNOFF_FLAGS=--record`` then ran again in the same clone,
+alone beside nothing but the hand-off views. ``make signoff`` now runs two
+sign-off runs at a time (79a7fa3).
+
+The three final DEFs of the clean build are those of the earlier builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Build
+     - Final DEF sha256
+     - Same as
+   * - Release 1.0.1
+     - ``209ca675d5a9``
+     - releases 1.0 and 1.0.1
+   * - Release 1.1
+     - ``8f1861e0d201``
+     - the recorded build of release 1.1
+   * - Release 1.2
+     - ``f091bec91613``
+     - the build of 5db7a07 above
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Release 1.2
+   * - Verdict
+     - SIGNOFF OPEN, 27 passed, router rules open (tool)
+     - SIGNOFF OPEN, 28 passed (frozen items kept), router rules open (tool)
+     - SIGNOFF OPEN, 27 passed, router rules open (tool)
+   * - Setup at SS, hold at FF, at SS
+     - +33.9, +7.2, +26.1 ps
+     - +15.5, +7.3, +26.1 ps
+     - +33.0, +6.4, +20.6 ps
+   * - IR drop (worst rail)
+     - 2.78%
+     - 2.78%
+     - 2.90%
+   * - Power, wire length
+     - 50.72 mW, 350,372 um
+     - 50.73 mW, 350,917 um
+     - 50.79 mW, 343,073 um
+   * - Own checks
+     - all 11 passed, 117 s
+     - all 11 passed, 160 s (rerun)
+     - all 11 passed, 166 s
+
+Some lines of the derivative's report::
+
+    OPEN  routing      5 of 6 items passed, 1154 s
+            error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias. [open: tool: ...]
+    PASS  slack        42 of 42 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 3304 s
+    PASS  gatesim      24 of 24 items passed, 4542 s
+    PASS  ir           2 of 2 items passed, 4738 s
+            drop/VDD pass 2.9001 % (at most 3), 20.3 mV at hold5095 (117.099, 99.09)
+            drop/VSS pass 2.8831 % (at most 3), 20.2 mV at clkdelay_trunk4407 (72.036, 36.72)
+    PASS  goals        6 of 6 items passed, 0 s
+            die_area_um2 pass 17075 (at most 17100)
+
+``make handoff-release`` and ``make compact-handoff`` in the same clone passed
+their checks, and so did ``make serialize-handoff`` after the rerun. Release 1.1's goals came out as before (95 cells added, 0 moved, 180 nets rerouted), and its rerun took 61 min.
+
 What was not run
 ----------------
 

@@ -54,3 +54,6 @@ compact_t14,5_1_grt,4_1_cts (repair estimate),21.9,0.0,6.3,66,,,flow/compact bet
 compact_t16,5_1_grt,4_1_cts (repair estimate),21.9,0.0,6.3,66,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
 compact_t17,5_1_grt,4_1_cts (repair estimate),20.9,0.0,5.9,56,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
 compact_t18,5_1_grt,4_1_cts (repair estimate),10.3,0.0,5.1,72,,,flow/compact between 36e6610 and 5db7a07 with the trial's settings,compact.rst
+release_1_2_compact,6_final,6_final (sign-off),33.0,0.0,6.4,56,0,5067.0,62c87fb,compact.rst
+release_1_2_record_1_0_1,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,62c87fb (layout of 7356a76),compact.rst
+release_1_2_record_1_1,6_final,6_final (sign-off),15.5,0.0,7.3,,0,5074.9,62c87fb (ECO of e59496b),compact.rst

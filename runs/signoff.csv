@@ -17,6 +17,24 @@ banting_disp,setup_slack_ns,0.033857
 banting_disp,synth_cells,28954
 banting_disp,timed_endpoints,26702
 banting_disp,wire_length_um,350372
+banting_disp_compact,bench_latency_cycles,6
+banting_disp_compact,bench_measure_end_ns,4809
+banting_disp_compact,bench_measure_start_ns,365
+banting_disp_compact,bench_ops_per_kcycle,5000
+banting_disp_compact,cell_area_um2,5066.96
+banting_disp_compact,core_area_um2,15935.6
+banting_disp_compact,die_area_um2,17075
+banting_disp_compact,die_aspect,1.57202
+banting_disp_compact,excepted_endpoints,1234
+banting_disp_compact,exceptions,8
+banting_disp_compact,hold_slack_ns,0.00641
+banting_disp_compact,max_delays_ns,11.111
+banting_disp_compact,period_ns,1.111
+banting_disp_compact,power_mw,50.7855
+banting_disp_compact,setup_slack_ns,0.032955
+banting_disp_compact,synth_cells,29218
+banting_disp_compact,timed_endpoints,26706
+banting_disp_compact,wire_length_um,343073
 banting_disp_serialize,bench_latency_cycles,6
 banting_disp_serialize,bench_measure_end_ns,4809
 banting_disp_serialize,bench_measure_start_ns,365
