@@ -136,8 +136,13 @@ fault of the command, so release 1.2 is **not signed off** either.
 The figures of all three builds come from `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone at 62c87fb (`runs/compact.rst`, The
 recorded run, and `runs/signoff.csv`), with the own checks that it runs on each
-final layout. Release 1.0.1's final DEF there has the digest 209ca675d5a9, as
-before.
+final layout. The kernel stopped the serialize run there for lack of memory,
+with three sign-off runs and CI on the machine, and `make serialize-signoff
+SIGNOFF_FLAGS=--record` ran it again in the same clone; `make signoff` now runs
+two at a time. The clean build gave release 1.0.1's final DEF with the digest
+209ca675d5a9 and release 1.1's ECO layout as before, and both signed off with
+the figures of their own records (release 1.1: setup +15.5 ps, hold +7.3 ps,
+95 cells added, 0 moved, 180 nets rerouted, frozen items kept).
 
 | Target | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
