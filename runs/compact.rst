@@ -10,9 +10,9 @@ the floorplan to global routing in its own folder with the flow of
 first global route and after the last incremental route before detailed
 routing (gcell edges over the adjusted capacity; every one of them had free
 tracks left). A trial at 4 threads and the same trial at 8 gave the same
-database, so the figures do not depend on the thread count, but a small
-change of the input moves every cell, and single trials move by about 100
-edges without a change of cause.
+database, so the figures do not depend on the thread count. A change of one
+setting moves every cell, though, so a single trial is a coarse reading: t1
+and t6 differ only in the placement density and end at 287 and 336 edges.
 
 First floorplan and IR
 ----------------------
