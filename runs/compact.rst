@@ -365,6 +365,11 @@ Some lines of the derivative's report::
 ``make handoff-release`` and ``make compact-handoff`` in the same clone passed
 their checks, and so did ``make serialize-handoff`` after the rerun. Release 1.1's goals came out as before (95 cells added, 0 moved, 180 nets rerouted), and its rerun took 61 min.
 
+CI (``make ci``) on a clean clone of bbfdf90, alone on the machine, passed
+its 10 steps in 910 s, the derivative's two new steps included
+(``compact-early`` 261 s, ``compact-floorplan-check`` 4 s). An earlier run at
+62c87fb, beside the record run, passed in 1,726 s.
+
 What was not run
 ----------------
 
