@@ -246,7 +246,7 @@ endef
 
 # make handoff writes the views of both builds, release 1.0.1 in build/handoff
 # and the serialize ECO in build/handoff_serialize.
-handoff: handoff-release serialize-handoff compact-handoff
+handoff: handoff-release serialize-handoff compact-handoff spares-handoff
 
 handoff-release: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
@@ -362,6 +362,7 @@ OWN_CHECKS := floorplan-check-final check-reset-paths check-layers check-routing
 OWN_CHECK_PREFIX.release := REL
 OWN_CHECK_PREFIX.serialize := SER
 OWN_CHECK_PREFIX.compact := CMP
+OWN_CHECK_PREFIX.spares := SPR
 
 # $(1) build, $(2) prefix
 define own_checks
@@ -398,12 +399,12 @@ REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINA
 	RESET_NETLIST=$(SYNTH_DIR)/banting_disp.v GATE_RTL='$(RTL_FILES)' GATE_SYNTH_NETLIST=$(SYNTH_DIR)/banting_disp.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# make signoff signs off the three builds: release 1.0.1, the serialize ECO
-# and the compact derivative. The layouts are brought up to date first, one
+# make signoff signs off the four builds: release 1.0.1, the serialize ECO,
+# the compact derivative and the tape-out base. The layouts are brought up to date first, one
 # stage at a time, and the runs then go two side by side, since each takes
 # most of an hour on a few cores. Three side by side, beside CI, ran out of
 # memory (47 GB), and the kernel stopped one of them.
-SIGNOFF_BUILDS := signoff-release serialize-signoff compact-signoff
+SIGNOFF_BUILDS := signoff-release serialize-signoff compact-signoff spares-signoff
 SIGNOFF_JOBS := 2
 
 signoff:
@@ -433,7 +434,7 @@ sim: bench-verilator bench-simulator
 # not hide the others. A step that needs a failed one fails too.
 CI_BENCH := signoff-bench
 CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check \
-	compact-early compact-floorplan-check
+	compact-early compact-floorplan-check spares-early spares-floorplan-check
 
 # Floorplan and scan targets, with the flow's variables in the environment.
 # FLOORPLAN_CHECK_FLOW takes a build's own flow settings (FLOW_VARIANT, and
@@ -473,8 +474,12 @@ include eco/serialize/serialize.mk
 # Release 1.2, the compact derivative
 include flow/compact/compact.mk
 
-# What the three sign-off runs read, built before they start side by side
-signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(MACRO_VIEWS) \
+# Release 1.3, the tape-out base with spare cells
+include flow/spares/spares.mk
+
+# What the sign-off runs read, built before they start side by side
+signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(SPR_RESULTS)/6_final.gds \
+	$(MACRO_VIEWS) \
 	$(CELL_DIR)/models.f
 
 ci:
