@@ -1,18 +1,20 @@
 # Own checks on damaged copies of their inputs, every one of which must fail
 # (included by the Makefile after the checks, whose variables it uses)
 #
-#   make check-cases     every case in tests/cases, after make and make handoff
+#   make check-cases     every case in tests/cases, after make, make handoff
+#                        and make spare-map
 #   make case-CHECK      one of them
 
 CASES_DIR := build/cases
 CASES := floorplan-check floorplan-check-final check-reset-paths check-scan check-idle-power check-clocks \
-	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
+	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count $(SPARES_CASES)
 
 # A case is three variables: damage.CHECK makes the damaged copy in $dir from
 # the recipe in $case, args.CHECK points the check at it, and expect.CHECK
 # matches the failure line that the check must print. An error exit without
 # that line means the check stopped before judging the copy, and it counts as
-# not run.
+# not run. A check with several cases names them CHECK-DAMAGE, sets
+# check.CHECK-DAMAGE to the check and keeps their recipes in its own folder.
 
 # A layout script that reads IN and writes OUT
 layout_edit = IN=$(1) OUT=$(2) $(LAYOUT_SHELL) $(3)
@@ -97,6 +99,29 @@ damage.check-handoff-sdc = $(handoff_links) && \
 args.check-handoff-sdc = HANDOFF_DIR=$$dir/handoff
 expect.check-handoff-sdc = ^FAIL: .*(at_mean_arrival|fetch_ready_q)
 
+# Spares of release 1.3, in a copy of the final DEF or of the spare map
+SPARES_CASES := check-spares-load check-spares-untied check-spares-branch check-spares-unmapped
+
+check.check-spares-load = check-spares
+damage.check-spares-load = python3 $$case/gate_load.py $(SPARES_DEF) $$dir/6_final.def
+args.check-spares-load = SPARES_DEF=$$dir/6_final.def
+expect.check-spares-load = ^FAIL: load: spare_c[0-9]+_nand2_[0-9]+/Y drives
+
+check.check-spares-untied = check-spares
+damage.check-spares-untied = python3 $$case/untied_input.py $(SPARES_DEF) $$dir/6_final.def
+args.check-spares-untied = SPARES_DEF=$$dir/6_final.def
+expect.check-spares-untied = ^FAIL: untied: spare_c[0-9]+_nand2_[0-9]+/B is on no net
+
+check.check-spares-branch = check-spares
+damage.check-spares-branch = python3 $$case/flop_other_branch.py $(SPARES_DEF) $(SPARES_MAP) $$dir/6_final.def
+args.check-spares-branch = SPARES_DEF=$$dir/6_final.def
+expect.check-spares-branch = ^FAIL: branch: spare_c[0-9]+_flop_[0-9]+/CLK traces to
+
+check.check-spares-unmapped = check-spares
+damage.check-spares-unmapped = awk -f $$case/channel_dropped.awk $(SPARES_MAP) > $$dir/spare_map.tsv
+args.check-spares-unmapped = SPARES_MAP=$$dir/spare_map.tsv
+expect.check-spares-unmapped = ^FAIL: (unmapped|reach):
+
 # RTL
 damage.lane-count = mkdir -p $$dir/rtl && cp $(RTL_FILES) $$dir/rtl/ && \
 	patch -s -p1 -d $$dir < $$case/update_writes_rb.patch
@@ -106,7 +131,7 @@ expect.lane-count = ^FAIL: [678]\.(workload|cracked)\.[0-9]+:
 # One case: the damaged copy, then the check on it in a sub-make. The verdict
 # line goes to the screen and to verdict.txt.
 case-%: FORCE
-	@case=tests/cases/$*; dir=$(CASES_DIR)/$*; \
+	@case=tests/cases/$(or $(check.$*),$*); dir=$(CASES_DIR)/$*; \
 	rm -rf $$dir && mkdir -p $$dir; \
 	report() { printf '%-22s %s\n' $* "$$1" | tee $$dir/verdict.txt; }; \
 	if [ -z '$(expect.$*)' ]; then report "NOT RUN: no case of this name"; exit 1; fi; \
@@ -114,7 +139,8 @@ case-%: FORCE
 		report "NOT RUN: the damaged copy was not made, see $$dir/damage.log"; exit 1; \
 	fi; \
 	status=0; \
-	$(MAKE) --no-print-directory $* $(args.$*) CHECKS_DIR=$$dir/checks > $$dir/check.log 2>&1 || status=$$?; \
+	$(MAKE) --no-print-directory $(or $(check.$*),$*) $(args.$*) CHECKS_DIR=$$dir/checks > $$dir/check.log 2>&1 \
+		|| status=$$?; \
 	line=$$(grep -m 1 -E '$(expect.$*)' $$dir/check.log || true); \
 	if [ $$status -eq 0 ]; then \
 		report "PASSED on the damaged copy, see $$dir/check.log"; exit 1; \
