@@ -12,8 +12,3 @@ export SYNTH_NETLIST_FILES = build/serialize/synth/banting_disp.v
 export POST_GLOBAL_PLACE_TCL = flow/spares/gplace.tcl
 export SPARES_SETTINGS = flow/spares/settings.tcl
 
-# Density caps over the places where release 1.0.1's global route overflowed
-export PRE_GLOBAL_PLACE_TCL = flow/spares/caps.tcl
-export SPARES_CHANNEL_DENSITY = 45
-export SPARES_BAND_DENSITY = 45
-export SPARES_BAND_HEIGHT = 20

@@ -3,14 +3,6 @@
 
 source flow/scripts/scan_stitch.tcl
 
-# The density caps only steer the global placer. Detailed placement refuses
-# the tap and end cells that stand under them, so they go now.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # The flow sources this hook inside a procedure, and the spare script's
 # procedures share its settings, so it runs at global scope.
 uplevel #0 [list source flow/spares/insert_spares.tcl]

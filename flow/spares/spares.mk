@@ -11,7 +11,7 @@ SPR_DIR := build/spares
 SPR_CONFIG_MK := flow/spares/config.mk
 SPR_RESULTS := $(PNR_DIR)/results/asap7/banting_disp/spares
 SPR_CONFIG := signoff/banting_disp_spares.toml
-SPR_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/spares/caps.tcl flow/spares/gplace.tcl flow/spares/insert_spares.tcl \
+SPR_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/spares/gplace.tcl flow/spares/insert_spares.tcl \
 	flow/spares/settings.tcl
 SPR_FLOOR_HOOKS := $(FLOOR_HOOKS)
 
@@ -105,7 +105,7 @@ all: spares
 # with the base's outline figures, then every check on its final layout
 SPR_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=spares DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
 	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
-SPR_OWN_CHECKS = floorplan-check $(OWN_CHECKS)
+SPR_OWN_CHECKS = floorplan-check $(OWN_CHECKS) spare-map check-spares
 SPR_FINAL_GDS = $(SPR_RESULTS)/6_final.gds
 SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_final.v \
 	FINAL_ODB=$(SPR_RESULTS)/6_final.odb FINAL_SPEF=$(SPR_RESULTS)/6_final.spef \
