@@ -6,8 +6,7 @@
 #   make serialize-signoff    sign-off of banting_disp_serialize, then the own checks on the ECO layout
 #   make serialize-handoff    the hand-off views of the ECO layout
 #   make serialize-bench      every run of the 1.1 design file in Verilator
-
-include tools/serialize_tools.mk
+#   make serialize-bench-simulator  the same runs in the simulator
 
 SER_DIR := build/serialize
 SER_PATCH := eco/serialize/rtl.patch
@@ -144,10 +143,14 @@ $(SER_BENCH_DIR)/verilator/bench: $(SER_DIR)/rtl.f $(TB_DIR)/files.f
 		$(SER_TB_FILES) --Mdir $(SER_BENCH_DIR)/verilator -o bench > $(SER_BENCH_DIR)/build.log 2>&1 \
 		|| { grep -m 10 '%Error' $(SER_BENCH_DIR)/build.log; exit 1; }
 
-serialize-bench: $(SER_BENCH_DIR)/verilator/bench
+# Run list of both simulators
+$(SER_BENCH_DIR)/plusargs.txt: FORCE
+	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		eco/serialize/design.json > $(SER_BENCH_DIR)/plusargs.txt
-	printf '%s\n' '$(SER_OWN_RUNS)' | tr ',' '\n' >> $(SER_BENCH_DIR)/plusargs.txt
+		eco/serialize/design.json > $@
+	printf '%s\n' '$(SER_OWN_RUNS)' | tr ',' '\n' >> $@
+
+serialize-bench: $(SER_BENCH_DIR)/verilator/bench $(SER_BENCH_DIR)/plusargs.txt
 	@passed=0; failed=0; number=0; \
 	while read -r plusargs; do \
 		number=$$((number + 1)); \
@@ -185,3 +188,6 @@ serialize-control-zero: $(SER_RESULTS)/6_final.gds
 
 # make builds release 1.1 with release 1.0.1
 all: serialize
+
+# Tool commands, after the folders and run lists they name
+include tools/serialize_tools.mk
