@@ -37,8 +37,8 @@ $(TB_DIR)/files.f: FORCE
 
 TB_SOURCES = $(TB_DIR)/files.f $(RTL_FILES) models/*.sv $(TB_FILES)
 
-# Runs every line of plusargs.txt with one program
-# $(1) run folder, $(2) command that takes the plusargs
+# Runs every line of a run list with one program. An empty list fails.
+# $(1) run folder, $(2) command that takes the plusargs, $(3) run list
 define tb_run_all
 @passed=0; failed=0; number=0; \
 while read -r plusargs; do \
@@ -52,9 +52,9 @@ while read -r plusargs; do \
 		failed=$$((failed + 1)); printf 'FAIL %-28s %6.1f s  %s\n' "$$plusargs" $$seconds $(1)/run_$$number.log; \
 		grep -m 3 -E 'BENCH FAIL|Error|ERROR' $(1)/run_$$number.log || true; \
 	fi; \
-done < $(TB_DIR)/plusargs.txt; \
+done < $(3); \
 echo "$$passed passed, $$failed failed"; \
-[ $$failed -eq 0 ]
+[ $$failed -eq 0 ] && [ $$number -gt 0 ]
 endef
 
 # Verilator
@@ -63,13 +63,13 @@ $(TB_DIR)/verilator/bench: $(TB_SOURCES)
 		> $(TB_DIR)/verilator_build.log 2>&1 || { grep -m 10 '%Error' $(TB_DIR)/verilator_build.log; exit 1; }
 
 bench-verilator: $(TB_DIR)/verilator/bench
-	$(call tb_run_all,$(TB_DIR)/verilator,$(TB_DIR)/verilator/bench)
+	$(call tb_run_all,$(TB_DIR)/verilator,$(TB_DIR)/verilator/bench,$(TB_DIR)/plusargs.txt)
 
 # Poppy compiles each run again, so it keeps its work in a cache
 bench-poppy: $(TB_DIR)/files.f
 	@mkdir -p $(TB_DIR)/poppy
 	$(call tb_run_all,$(TB_DIR)/poppy,$(POPPY) sim -f $(TB_DIR)/files.f --top $(TB_TOP) --threads $(TB_THREADS) \
-		--cache $(TB_DIR)/poppy/cache --seed 1)
+		--cache $(TB_DIR)/poppy/cache --seed 1,$(TB_DIR)/plusargs.txt)
 
 # DECODE_LANES builds in Poppy: a second bench top sets the parameter, so the
 # design and the sign-off bench stay as they are
