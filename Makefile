@@ -441,13 +441,18 @@ CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early 
 # The outline figures come from FLOORPLAN_CHECK_DIE_AREA_MAX,
 # FLOORPLAN_CHECK_ASPECT_MIN and _MAX and FLOORPLAN_CHECK_UTILIZATION_MIN,
 # _MAX and _PLANNED, with the release's as defaults.
+# FLOORPLAN_CHECK_REFERENCE_DEF names a layout whose macros and rows the
+# design must keep, and SPARE_MAP the spare cells that the check counts apart.
+# Both are empty for the builds without spares.
 FLOORPLAN_CHECK_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK_LOG ?= check_floorplan
 FLOORPLAN_CHECK_FLOW ?=
+FLOORPLAN_CHECK_REFERENCE_DEF ?=
+SPARE_MAP ?=
 
 floorplan-check: $(FLOORPLAN_CHECK_DESIGN)
 	$(ORFS) $(FLOORPLAN_CHECK_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
-		FLOORPLAN_CHECK_DESIGN=$<
+		FLOORPLAN_CHECK_DESIGN=$< FLOORPLAN_CHECK_REFERENCE_DEF='$(FLOORPLAN_CHECK_REFERENCE_DEF)' SPARE_MAP='$(SPARE_MAP)'
 
 # The same check on the final layout, where the halos are judged and the
 # utilization is only reported

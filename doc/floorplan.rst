@@ -419,3 +419,22 @@ one line for each miss and exits with 1 unless:
   holding every scan flop, with no other register outside them but the
   synchronizers and no chain ending on one;
 - ``scan_en`` reaches the SE pins only through buffers.
+
+Two items run only when their variable is set. ``FLOORPLAN_CHECK_REFERENCE_DEF``
+names the DEF of a layout that the design must be a drop-in for. Every block
+instance must then stand at the reference's place and orientation with the
+same master, the die area must be the same, and the rows must match in site,
+origin, orientation, site count and step, whatever their names. The check
+prints how many macros and rows it compared. The layout tool cannot read a
+DEF into a second database, so the reference is read as text. Without the
+variable the check prints that the comparison was not run.
+
+``SPARE_MAP`` names the spare map of a build with spare cells (one row per
+spare instance, with its cluster, region, name, master, kind, threshold
+voltage, location and clock branch). Every listed instance must be in the
+layout with the listed master. The spares are then counted apart: they are
+left out of the utilization and printed with their area, a spare cell in a
+halo fails with its own line, and the spare flops are set apart from the
+chain item. Any other register outside the chains still fails, a spare flop
+left out of the map included, and so does a spare found in a chain. Without
+the variable the check prints that no spare map was given.

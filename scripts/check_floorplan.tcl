@@ -116,9 +116,40 @@ if {[file extension $design] eq ".def"} {
 } else {
   read_db $design
 }
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# Spare cells
+# The instances of the spare map are counted apart from the design's cells
+# in the utilization, the halos and the scan chains below.
+source [file join [file dirname [info script]] spare_map.tcl]
+set spares [dict create]
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+if {$spare_map eq ""} {
+  puts "not run: spare cells, no spare map given (SPARE_MAP)"
+} elseif {[catch {read_spare_map $spare_map} spares]} {
+  fail $spares
+  set spares [dict create]
+} else {
+  set before $failures
+  set spare_flops 0
+  dict for {name entry} $spares {
+    lassign $entry master kind
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "the spare map lists $name, which the layout lacks"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      fail "$name is [[$inst getMaster] getName] in the layout, $master in the spare map"
+    }
+    if {$kind eq "flop"} {
+      incr spare_flops
+    }
+  }
+  pass_if_clean $before "[dict size $spares] spare instances of $spare_map in the layout:\
+    $spare_flops flops and [expr {[dict size $spares] - $spare_flops}] other cells"
+}
 
 # Routed layout
 # A design whose signal nets have wires is past repair and the clock tree.
@@ -189,23 +220,34 @@ if {$settings_core ne ""} {
   }
 }
 
-# Utilization: standard cells and macros over the core, taps and fill left out
+# Utilization: standard cells and macros over the core, taps, fill and spares left out
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells {}
+set spare_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   switch -- [$master getType] {
     BLOCK {set macro_area [expr {$macro_area + $area}]}
     CORE - CORE_TIEHIGH - CORE_TIELOW - CORE_ANTENNACELL {
-      set cell_area [expr {$cell_area + $area}]
-      lappend cells $inst
+      if {[dict exists $spares [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spare_cells $inst
+      } else {
+        set cell_area [expr {$cell_area + $area}]
+        lappend cells $inst
+      }
     }
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+if {[llength $spare_cells] > 0} {
+  set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, %d spare cells of %.1f um2 counted apart)" \
+    $utilization $cell_area $macro_area [llength $spare_cells] $spare_area]
+}
 # Repair and the clock tree add cells after placement, so a routed layout
 # holds the final utilization, not the starting one. It is printed for the
 # record, and the run on the global placement judges the starting figure.
@@ -331,6 +373,177 @@ if {[llength $ibuf] == 8 && [llength $ucode] == 4 && [llength $gct] == 4} {
   pass_if_clean $before "16 macros fixed, apart, oriented and placed as planned"
 }
 
+# Macros and rows against the reference layout
+# laypnr cannot read a DEF into a second database, so the reference DEF is
+# read as text: its units, die area, rows and the components whose master is
+# a block.
+set reference [expr {[info exists ::env(FLOORPLAN_CHECK_REFERENCE_DEF)] ? $::env(FLOORPLAN_CHECK_REFERENCE_DEF) : ""}]
+set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+
+proc row_text {key} {
+  lassign $key site x y orient columns rows step_x step_y
+  return [format "%s row at (%.3f, %.3f) %s, %d by %d sites, step %.3f %.3f" $site [um $x] [um $y] $orient \
+    $columns $rows [um $step_x] [um $step_y]]
+}
+
+# Rows of one side that the other lacks, as a list of keys
+proc rows_only_in {these those} {
+  set counts [dict create]
+  foreach key $those {
+    dict incr counts $key
+  }
+  set only {}
+  foreach key $these {
+    if {[dict exists $counts $key] && [dict get $counts $key] > 0} {
+      dict incr counts $key -1
+    } else {
+      lappend only $key
+    }
+  }
+  return $only
+}
+
+if {$reference eq ""} {
+  puts "not run: macros and rows against a reference layout, FLOORPLAN_CHECK_REFERENCE_DEF is not set"
+} elseif {[catch {open $reference} channel]} {
+  fail "cannot read the reference DEF '$reference'"
+} else {
+  set text [read $channel]
+  close $channel
+  set before $failures
+  set components_start [string first "\nCOMPONENTS " $text]
+  set components_end [string first "\nEND COMPONENTS" $text]
+  if {![regexp -line {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $text -> def_units]} {
+    fail "the reference DEF $reference gives no distance units"
+  } elseif {$dbu % $def_units != 0} {
+    fail "the reference DEF $reference is in units of 1/$def_units um, which the layout's 1/$dbu um cannot hold"
+  } elseif {$components_start < 0 || $components_end < $components_start} {
+    fail "the reference DEF $reference has no COMPONENTS section"
+  } else {
+    set scale [expr {$dbu / $def_units}]
+    set header [string range $text 0 $components_start]
+
+    # Die area
+    set die [$block getDieArea]
+    if {![regexp -line {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $header \
+        -> x0 y0 x1 y1]} {
+      fail "the reference DEF $reference has no rectangular die area"
+    } elseif {[list [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]] ne \
+        [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+      fail [format "die area (%.3f, %.3f) to (%.3f, %.3f) um, the reference has (%.3f, %.3f) to (%.3f, %.3f) um" \
+        {*}[box_um $die] [um [expr {$x0 * $scale}]] [um [expr {$y0 * $scale}]] [um [expr {$x1 * $scale}]] \
+        [um [expr {$y1 * $scale}]]]
+    }
+
+    # Rows by site, origin, orientation, count and step, whatever their names
+    set reference_rows {}
+    foreach line [regexp -all -line -inline {^\s*ROW\s.*$} $header] {
+      if {![regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?\s*;\s*$} \
+          $line -> site x y orient columns rows step_x step_y]} {
+        fail "unread row in the reference DEF: [string trim $line]"
+        continue
+      }
+      if {$columns eq ""} {
+        set columns 1
+        set rows 1
+      }
+      if {$step_x eq ""} {
+        lassign {0 0} step_x step_y
+      }
+      if {$columns == 1 && $rows == 1} {
+        lassign {0 0} step_x step_y
+      }
+      lappend reference_rows [list $site [expr {$x * $scale}] [expr {$y * $scale}] [dict get $def_orients $orient] \
+        $columns $rows [expr {$step_x * $scale}] [expr {$step_y * $scale}]]
+    }
+    set layout_rows {}
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] x y
+      set count [$row getSiteCount]
+      if {[$row getDirection] eq "VERTICAL"} {
+        set key [list 1 $count 0 [$row getSpacing]]
+      } else {
+        set key [list $count 1 [$row getSpacing] 0]
+      }
+      if {$count == 1} {
+        set key {1 1 0 0}
+      }
+      lappend layout_rows [list [[$row getSite] getName] $x $y [$row getOrient] {*}$key]
+    }
+    set layout_only [rows_only_in $layout_rows $reference_rows]
+    set reference_only [rows_only_in $reference_rows $layout_rows]
+    foreach key [lrange $layout_only 0 4] {
+      fail "[row_text $key] in the layout, not in the reference"
+    }
+    foreach key [lrange $reference_only 0 4] {
+      fail "[row_text $key] in the reference, not in the layout"
+    }
+    if {[llength $layout_only] + [llength $reference_only] > 10} {
+      fail "[llength $layout_only] rows of the layout and [llength $reference_only] of the reference differ in all"
+    }
+
+    # Macros: every block instance by name, master, place and orientation.
+    # Names are compared without their escapes, which the layout keeps.
+    set block_masters [dict create]
+    set reference_macros [dict create]
+    foreach statement [split [string range $text $components_start $components_end] ";"] {
+      if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master_name]} {
+        continue
+      }
+      if {![dict exists $block_masters $master_name]} {
+        set master [$db findMaster $master_name]
+        dict set block_masters $master_name [expr {$master ne "NULL" && [$master getType] eq "BLOCK"}]
+        if {$master eq "NULL"} {
+          fail "the reference DEF places $master_name, which the layout's libraries lack"
+        }
+      }
+      if {![dict get $block_masters $master_name]} {
+        continue
+      }
+      set name [string map {\\ {}} $name]
+      if {[regexp {\+\s*(?:FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)} $statement -> x y orient]} {
+        dict set reference_macros $name [list $master_name [expr {$x * $scale}] [expr {$y * $scale}] \
+          [dict get $def_orients $orient]]
+      } else {
+        dict set reference_macros $name [list $master_name unplaced]
+      }
+    }
+    set compared 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $reference_macros $name]} {
+        fail "macro $name is not in the reference"
+        continue
+      }
+      incr compared
+      lassign [dict get $reference_macros $name] master_name x y orient
+      lassign [$inst getLocation] layout_x layout_y
+      set placed [list [[$inst getMaster] getName] $layout_x $layout_y [$inst getOrient]]
+      if {[lindex $placed 0] ne $master_name} {
+        fail "macro $name is [lindex $placed 0], the reference has $master_name"
+      } elseif {$x eq "unplaced"} {
+        fail "macro $name is not placed in the reference"
+      } elseif {$placed ne [list $master_name $x $y $orient]} {
+        fail [format "macro %s stands at (%.3f, %.3f) %s, the reference has (%.3f, %.3f) %s" $name \
+          [um $layout_x] [um $layout_y] [$inst getOrient] [um $x] [um $y] $orient]
+      }
+      dict unset reference_macros $name
+    }
+    foreach name [dict keys $reference_macros] {
+      fail "the reference's macro $name is not in the layout"
+    }
+    set message "$compared macros and [llength $layout_rows] rows compared with [llength $reference_rows] rows of $reference"
+    if {$failures == $before} {
+      pass "$message: places, orientations, rows and die area the same"
+    } else {
+      fail "$message: [expr {$failures - $before}] differences"
+    }
+  }
+}
+
 # Halos and keep-outs
 # Cells are judged by their centres, so that a global placement can be checked too.
 set before $failures
@@ -357,7 +570,7 @@ foreach row [$block getRows] {
   dict set row_heights [lindex [$row getOrigin] 1] 1
 }
 set off_rows 0
-foreach inst $cells {
+foreach inst [concat $cells $spare_cells] {
   if {![dict exists $row_heights [lindex [$inst getLocation] 1]]} {
     incr off_rows
   }
@@ -369,11 +582,10 @@ if {$off_rows > 0 && $routed} {
   puts "skipped: halos and keep-outs, because $off_rows cells stand off the rows (not legalized yet)"
   set keepouts {}
 }
-foreach keepout $keepouts {
-  lassign $keepout what x0 y0 x1 y1
+proc cells_inside {insts x0 y0 x1 y1} {
   set inside 0
   set example ""
-  foreach inst $cells {
+  foreach inst $insts {
     if {![$inst isPlaced]} {
       continue
     }
@@ -385,11 +597,25 @@ foreach keepout $keepouts {
       set example [$inst getName]
     }
   }
+  return [list $inside $example]
+}
+# Spare cells are counted apart, so that a spare in a halo is named as one.
+# It still fails, because it blocks the macro's pins like any other cell.
+foreach keepout $keepouts {
+  lassign $keepout what x0 y0 x1 y1
+  lassign [cells_inside $cells $x0 $y0 $x1 $y1] inside example
   if {$inside > 0} {
     fail "$inside cells in the $what, such as $example"
   }
+  lassign [cells_inside $spare_cells $x0 $y0 $x1 $y1] inside example
+  if {$inside > 0} {
+    fail "$inside spare cells in the $what, such as $example"
+  }
 }
-if {$off_rows == 0} {
+if {$off_rows == 0 && [llength $spare_cells] > 0} {
+  pass_if_clean $before "no cells in [llength $keepouts] halos and keep-outs,\
+    the [llength $spare_cells] spare cells counted apart"
+} elseif {$off_rows == 0} {
   pass_if_clean $before "no cells in [llength $keepouts] halos and keep-outs"
 }
 
@@ -598,6 +824,7 @@ proc clock_root {net} {
 set before $failures
 set chained 0
 set chain_report {}
+set in_chain [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   set planned_clock [expr {$chain < 15 ? "clk" : "ring_clk"}]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -630,6 +857,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     incr length
+    dict set in_chain [$flop getName] $chain
     set last $flop
     set net [[$flop findITerm QN] getNet]
   }
@@ -642,19 +870,51 @@ for {set chain 0} {$chain < 16} {incr chain} {
     fail "chain $chain ends on the synchronizer flop [$last getName]"
   }
 }
+# Registers outside the chains: the spare map's are set apart, every other
+# one fails, and a spare flop found in a chain fails too
 set scan_flops 0
+set unchained 0
 foreach inst $cells {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![regexp $synchronizer [$inst getName]]} {
-    fail "[$inst getName] ($master) is a register outside every chain"
+    if {![dict exists $in_chain $name]} {
+      incr unchained
+      set message "$name ($master) is a scan flop outside every chain"
+      if {[string match spare_* $name]} {
+        append message " and not in the spare map"
+      }
+      if {$unchained <= 10} {
+        fail $message
+      }
+    }
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![regexp $synchronizer $name]} {
+    fail "$name ($master) is a register outside every chain"
+  }
+}
+if {$unchained > 10} {
+  fail "and [expr {$unchained - 10}] more scan flops outside every chain"
+}
+set spare_registers 0
+foreach inst $spare_cells {
+  set name [$inst getName]
+  if {[regexp {^(SDFH|DFF|DHL|DLL|SDFL)} [[$inst getMaster] getName]]} {
+    incr spare_registers
+  }
+  if {[dict exists $in_chain $name]} {
+    fail "the spare $name stands in chain [dict get $in_chain $name]"
   }
 }
 if {$chained != $scan_flops} {
   fail "the chains hold $chained of $scan_flops scan flops"
 }
-pass_if_clean $before "16 chains of $chain_report flops hold all $scan_flops scan flops"
+set message "16 chains of $chain_report flops hold all $scan_flops scan flops"
+if {[dict size $spares] > 0} {
+  append message ", $spare_registers spare flops and [expr {[llength $spare_cells] - $spare_registers}]\
+    other spare cells of the spare map set apart"
+}
+pass_if_clean $before $message
 
 # scan_en reaches the flops through buffers, never straight from the port
 set scan_en [$block findBTerm scan_en]

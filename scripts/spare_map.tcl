@@ -1,0 +1,36 @@
+# Spare map reader for the layout checks
+
+# Returns a dict of instance name to {master kind}, or raises an error on a
+# map that cannot be read whole
+proc read_spare_map {path} {
+  set header {cluster region instance master kind vt x_um y_um branch}
+  set kinds {inv buf nand2 nor2 aoi21 oai21 xor2 flop tie}
+  if {[catch {open $path} channel]} {
+    error "cannot read the spare map '$path'"
+  }
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[split [lindex $lines 0] \t] ne $header} {
+    error "$path has no spare map header ([join $header])"
+  }
+
+  set spares [dict create]
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    lassign $fields - - instance master kind
+    if {[llength $fields] != [llength $header] || $kind ni $kinds
+        || ![regexp "^spare_c\\d+_${kind}_\\d+\$" $instance]} {
+      error "$path:$number: unread line '$line'"
+    }
+    if {[dict exists $spares $instance]} {
+      error "$path:$number: $instance is listed twice"
+    }
+    dict set spares $instance [list $master $kind]
+  }
+  if {[dict size $spares] == 0} {
+    error "$path lists no spare instance"
+  }
+  return $spares
+}
