@@ -33,18 +33,20 @@ $(CELL_DIR)/models.f: $(KIT_MODELS) scripts/checks.mk
 		done; \
 	done
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist. The flops of the
+# spare map, if one is given, stand in no chain and are counted apart.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SPARE_MAP ?=
 
 check-scan: $(CELL_DIR)/models.f
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
-		--cells $< --macros models --bench tb/scan/scan_shift_tb.sv --out $(SCAN_DIR)
+		--cells $< --macros models --bench tb/scan/scan_shift_tb.sv --out $(SCAN_DIR) --spares '$(SPARE_MAP)'
 	status=0; \
 	$(call simulate,$(SCAN_DIR)/files.f,scan_shift_tb,1,+chains=$(SCAN_DIR)/chains.txt) \
 		> $(SCAN_DIR)/simulation.log 2>&1 || status=$$?; \
 	python3 scripts/scan_shift.py verdict --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/simulation.log \
-		--status $$status | tee $(SCAN_DIR)/summary.txt
+		--status $$status --spares '$(SPARE_MAP)' | tee $(SCAN_DIR)/summary.txt
 
 # Idle power against full load. The stimulus run finds both windows, and one
 # run for each window writes its activity.

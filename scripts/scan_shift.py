@@ -9,6 +9,8 @@ from pathlib import Path
 
 CHAINS = 16
 CLOCKS = {"clk": 0, "ring_clk": 1}
+SPARE_HEADER = ["cluster", "region", "instance", "master", "kind", "vt", "x_um", "y_um", "branch"]
+SPARE_KINDS = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "xor2", "flop", "tie")
 
 
 def fail(message):
@@ -43,6 +45,48 @@ def read_chains(path):
     return chains
 
 
+def read_spares(path):
+    """Spare map, one row per spare instance: {instance: (master, kind)}."""
+    if not path:
+        return {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the spare map: {error}")
+    if not lines or lines[0].split("\t") != SPARE_HEADER:
+        fail(f"{path} has no spare map header")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_HEADER) or fields[4] not in SPARE_KINDS \
+                or not re.fullmatch(rf"spare_c\d+_{fields[4]}_\d+", fields[2]):
+            fail(f"{path}:{number}: unread line '{line}'")
+        if fields[2] in spares:
+            fail(f"{path}:{number}: {fields[2]} is listed twice")
+        spares[fields[2]] = (fields[3], fields[4])
+    if not spares:
+        fail(f"{path} lists no spare instance")
+    return spares
+
+
+def spare_counts(spares):
+    flops = sum(1 for _, kind in spares.values() if kind == "flop")
+    return f"{flops} spare flops and {len(spares) - flops} other spare cells of the spare map set apart"
+
+
+def netlist_cells(path):
+    """Cell of every instance in the netlist, by name without Verilog's escape."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read the netlist: {error}")
+    cells = {}
+    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE):
+        if cell not in ("module", "input", "output", "wire", "assign"):
+            cells[name[1:] if name.startswith("\\") else name] = cell
+    return cells
+
+
 def netlist_scan_flops(path):
     """Names of every SDFH instance in the netlist, without Verilog's escape."""
     try:
@@ -58,11 +102,24 @@ def prepare(arguments):
     out.mkdir(parents=True, exist_ok=True)
     chains = read_chains(arguments.chains)
 
-    # Every scan flop of the netlist stands in exactly one chain
+    # Every scan flop of the netlist stands in exactly one chain, but for the
+    # spare flops, which stand in none
     flops = netlist_scan_flops(arguments.netlist)
     if not flops:
         fail(f"no SDFH instance in {arguments.netlist}")
     listed = [name for _, members in chains.values() for name in members]
+    spares = read_spares(arguments.spares)
+    if spares:
+        cells = netlist_cells(arguments.netlist)
+        for name, (master, _) in sorted(spares.items()):
+            if name not in cells:
+                fail(f"the spare map lists {name}, which the netlist lacks")
+            if cells[name] != master:
+                fail(f"{name} is {cells[name]} in the netlist, {master} in the spare map")
+        chained_spares = sorted(set(spares) & set(listed))
+        if chained_spares:
+            fail(f"{len(chained_spares)} spares stand in the chain list, first {chained_spares[0]}")
+        flops = [name for name in flops if name not in spares]
     missing = sorted(set(flops) - set(listed))
     unknown = sorted(set(listed) - set(flops))
     repeated = sorted(name for name, count in Counter(listed).items() if count > 1)
@@ -97,7 +154,8 @@ def prepare(arguments):
         sources = models + sorted(Path(arguments.macros).glob("*.sv")) + [arguments.netlist, arguments.bench]
         for path in sources:
             file_list.write(f"{Path(path).resolve()}\n")
-    print(f"scan shift: {len(listed)} flops in {CHAINS} chains, inputs in {out}")
+    spared = f", {spare_counts(spares)}" if spares else ""
+    print(f"scan shift: {len(listed)} flops in {CHAINS} chains{spared}, inputs in {out}")
 
 
 def verdict(arguments):
@@ -144,6 +202,9 @@ def verdict(arguments):
         for problem in problems:
             print(f"FAIL: scan shift: {problem}")
         sys.exit(1)
+    spares = read_spares(arguments.spares)
+    if spares:
+        print(f"scan shift: {spare_counts(spares)} ({arguments.spares})")
     print(f"PASS: scan shift: {CHAINS} chains, every scan_out matched its scan_in after the listed length")
 
 
@@ -157,10 +218,12 @@ def main():
     setup.add_argument("--macros", required=True, help="folder of the macros' models")
     setup.add_argument("--bench", required=True)
     setup.add_argument("--out", required=True)
+    setup.add_argument("--spares", default="", help="spare map, whose flops stand in no chain")
     judge = commands.add_parser("verdict")
     judge.add_argument("--chains", required=True)
     judge.add_argument("--log", required=True)
     judge.add_argument("--status", type=int, required=True, help="the simulator's exit status")
+    judge.add_argument("--spares", default="", help="spare map, counted in the summary")
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)
