@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Checks of the hand-off abstract against the layout.
+"""Checks of the hand-off abstract against the layout, and against the abstract it must replace.
 
 Usage:
   check_abstract.py pins ABSTRACT.lef FINAL.def TOP.sv
   check_abstract.py layers ABSTRACT.lef KIT_TECH.lef
+  check_abstract.py same REFERENCE.lef ABSTRACT.lef KIT_TECH.lef
 """
 import re
 import sys
@@ -235,9 +236,231 @@ def check_layers(lef_path, tech_path):
     return 0
 
 
+def lef_statements(path):
+    """Statements of a LEF file as tuples of words, with the nesting given by
+    MACRO, PIN, PORT, OBS and UNITS blocks and their END lines."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"FAIL: cannot read {path}: {error}")
+    words = re.findall(r'"[^"]*"|;|[^\s;]+', re.sub(r"#.*", "", text))
+    statements = []
+    blocks = []
+    current = []
+    for word in words:
+        current.append(word)
+        first = current[0]
+        if word == ";":
+            statements.append(tuple(current[:-1]))
+            current = []
+        elif first in ("MACRO", "PIN") and len(current) == 2:
+            statements.append(tuple(current))
+            blocks.append(first)
+            current = []
+        elif first in ("PORT", "OBS", "UNITS") and len(current) == 1:
+            statements.append(tuple(current))
+            blocks.append(first)
+            current = []
+        elif first == "END" and blocks and blocks[-1] in ("PORT", "OBS") and len(current) == 1:
+            statements.append(("END",))
+            blocks.pop()
+            current = []
+        elif first == "END" and len(current) == 2:
+            statements.append(tuple(current))
+            if blocks:
+                blocks.pop()
+            current = []
+    if current or blocks:
+        sys.exit(f"FAIL: {path} ends inside a statement or block ({' '.join(current or blocks)})")
+    return statements
+
+
+def micro(value):
+    """A length in units of 0.1 nm, so that equal figures compare equal."""
+    return round(float(value) * 10000)
+
+
+def shape(statement):
+    """A RECT or POLYGON as its keyword and coordinates, or any other statement as it stands."""
+    if statement[0] in ("RECT", "POLYGON"):
+        return (statement[0],) + tuple(micro(value) for value in statement[1:] if value != "MASK")
+    return statement
+
+
+def read_abstract(path):
+    """Header, macro statements, pins in order with their other statements and
+    ports, and obstruction shapes by layer."""
+    abstract = {"header": [], "macro": [], "pins": {}, "order": [], "obstructions": {}}
+    place = "header"
+    pin = None
+    port = None
+    layer = None
+    for statement in lef_statements(path):
+        keyword = statement[0]
+        if keyword == "MACRO":
+            if abstract["macro"]:
+                sys.exit(f"FAIL: {path} holds more than one macro")
+            place = "macro"
+            abstract["macro"].append(statement)
+        elif keyword == "PIN" and place == "macro":
+            pin = statement[1]
+            if pin in abstract["pins"]:
+                sys.exit(f"FAIL: {path} has pin {pin} twice")
+            abstract["order"].append(pin)
+            abstract["pins"][pin] = {"statements": [], "ports": []}
+            place = "pin"
+        elif keyword == "PORT" and place == "pin":
+            port = []
+            layer = None
+            place = "port"
+        elif keyword == "OBS" and place == "macro":
+            layer = None
+            place = "obs"
+        elif keyword == "END" and place == "port":
+            abstract["pins"][pin]["ports"].append(tuple(sorted(port)))
+            place = "pin"
+        elif keyword == "END" and place == "obs":
+            place = "macro"
+        elif keyword == "END" and place == "pin":
+            place = "macro"
+        elif keyword == "END" and place == "macro":
+            abstract["macro"].append(statement)
+            place = "header"
+        elif keyword == "LAYER" and place in ("port", "obs"):
+            layer = statement[1:]
+        elif place == "port":
+            port.append((layer, shape(statement)))
+        elif place == "obs":
+            abstract["obstructions"].setdefault(layer[0] if layer else None, []).append(shape(statement))
+        elif place == "pin":
+            abstract["pins"][pin]["statements"].append(statement)
+        else:
+            abstract[place].append(statement)
+    if not abstract["macro"]:
+        sys.exit(f"FAIL: {path} holds no macro")
+    return abstract
+
+
+def shape_text(layer, figure):
+    """A shape as the LEF writes it, in um."""
+    if figure[0] in ("RECT", "POLYGON"):
+        figure = (figure[0],) + tuple(f"{value / 10000:g}" for value in figure[1:])
+    return " ".join(((layer or ("no layer",))[0],) + tuple(figure))
+
+
+def ports_text(ports):
+    return "; ".join(" + ".join(shape_text(layer, figure) for layer, figure in port) for port in ports) or "none"
+
+
+def covered(box, boxes):
+    """Whether the union of boxes covers box."""
+    x0, y0, x1, y1 = box
+    near = [other for other in boxes if other[0] < x1 and other[2] > x0 and other[1] < y1 and other[3] > y0]
+    xs = sorted({x0, x1} | {min(max(other[x], x0), x1) for other in near for x in (0, 2)})
+    ys = sorted({y0, y1} | {min(max(other[y], y0), y1) for other in near for y in (1, 3)})
+    for a, b in zip(xs, xs[1:]):
+        for c, d in zip(ys, ys[1:]):
+            if a < b and c < d and not any(o[0] <= a and o[2] >= b and o[1] <= c and o[3] >= d for o in near):
+                return False
+    return True
+
+
+def check_same(reference_path, abstract_path, tech_path):
+    """The abstract is a drop-in for the reference: the same header, macro
+    statements, size, pins in the same order, and each pin with the same
+    statements and port shapes on the same layers. Allowed to differ are the
+    antenna figures of a pin, which follow the cells behind it, and the
+    obstructions, which cover the block's own cells and wiring. An obstruction
+    on a routing or cut layer must still lie within the reference's on that
+    layer, so that the top keeps every track it had over the block."""
+    stack = dict(re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (\w+)", open(tech_path).read(), re.M))
+    if not stack:
+        sys.exit(f"FAIL: {tech_path} gives no layer types")
+    reference = read_abstract(reference_path)
+    abstract = read_abstract(abstract_path)
+    failures = []
+    allowed = []
+
+    for part in ("header", "macro"):
+        for statement in reference[part]:
+            if statement not in abstract[part]:
+                failures.append(f"'{' '.join(statement)}' of the reference is not in the abstract")
+        for statement in abstract[part]:
+            if statement not in reference[part]:
+                failures.append(f"'{' '.join(statement)}' of the abstract is not in the reference")
+
+    # Pins and their order
+    missing = [name for name in reference["order"] if name not in abstract["pins"]]
+    extra = [name for name in abstract["order"] if name not in reference["pins"]]
+    if missing:
+        failures.append(f"{len(missing)} pins of the reference are not in the abstract, for example {missing[:4]}")
+    if extra:
+        failures.append(f"{len(extra)} pins of the abstract are not in the reference, for example {extra[:4]}")
+    if not missing and not extra and reference["order"] != abstract["order"]:
+        first = next(index for index, (a, b) in enumerate(zip(reference["order"], abstract["order"])) if a != b)
+        failures.append(f"pin order differs at position {first}: {abstract['order'][first:first + 2]} in the abstract, "
+                        f"{reference['order'][first:first + 2]} in the reference")
+
+    # Each pin's statements and shapes
+    antenna = []
+    for name in reference["order"]:
+        if name not in abstract["pins"]:
+            continue
+        ours, theirs = abstract["pins"][name], reference["pins"][name]
+        plain = [[statement for statement in pin["statements"] if not statement[0].startswith("ANTENNA")]
+                 for pin in (ours, theirs)]
+        if plain[0] != plain[1]:
+            failures.append(f"pin {name}: {plain[0]} in the abstract, {plain[1]} in the reference")
+        if sorted(ours["statements"]) != sorted(theirs["statements"]) and plain[0] == plain[1]:
+            antenna.append(name)
+        if sorted(ours["ports"]) != sorted(theirs["ports"]):
+            ours_only = sorted(set(ours["ports"]) - set(theirs["ports"]))
+            theirs_only = sorted(set(theirs["ports"]) - set(ours["ports"]))
+            failures.append(f"pin {name}: {ports_text(ours_only)} in the abstract, "
+                            f"{ports_text(theirs_only)} in the reference")
+    if antenna:
+        allowed.append(f"antenna figures of {len(antenna)} pins, such as {antenna[0]}")
+
+    # Obstructions
+    for layer in sorted(set(reference["obstructions"]) | set(abstract["obstructions"]), key=str):
+        ours = sorted(abstract["obstructions"].get(layer, []))
+        theirs = sorted(reference["obstructions"].get(layer, []))
+        if ours == theirs:
+            continue
+        if stack.get(layer) in ("ROUTING", "CUT"):
+            boxes = [box[1:] for box in theirs if box[0] == "RECT"]
+            outside = [box for box in ours if box[0] != "RECT" or not covered(box[1:], boxes)]
+            if outside:
+                failures.append(f"obstruction on {layer} beyond the reference's: {len(outside)} shapes, "
+                                f"first {shape_text((layer,), outside[0])}")
+                continue
+        allowed.append(f"obstructions on {layer}: {len(ours)} shapes, {len(theirs)} in the reference")
+
+    for failure in failures[:20]:
+        print(f"FAIL: abstract against the reference: {failure}")
+    if len(failures) > 20:
+        print(f"FAIL: abstract against the reference: and {len(failures) - 20} more")
+    for difference in allowed:
+        print(f"allowed: {difference}")
+    size = next((statement for statement in abstract["macro"] if statement[0] == "SIZE"), None)
+    print(f"abstract against the reference: {len(abstract['order'])} pins in the abstract, "
+          f"{len(reference['order'])} in the reference, {' '.join(size) if size else 'no SIZE'}, "
+          f"obstructions on {len(abstract['obstructions'])} layers against {len(reference['obstructions'])}")
+    if size is None:
+        print("FAIL: abstract against the reference: the abstract has no SIZE")
+        return 1
+    if failures:
+        return 1
+    print(f"PASS: {abstract_path} has the size, pins, pin order, shapes and layers of {reference_path}, "
+          f"with {len(allowed)} allowed differences")
+    return 0
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "pins":
         sys.exit(check_pins(*sys.argv[2:]))
     if len(sys.argv) == 4 and sys.argv[1] == "layers":
         sys.exit(check_layers(*sys.argv[2:]))
+    if len(sys.argv) == 5 and sys.argv[1] == "same":
+        sys.exit(check_same(*sys.argv[2:]))
     sys.exit(__doc__)

@@ -177,3 +177,16 @@ check-xcheck: $(CELL_DIR)/models.f $(FINAL_NETLIST)
 		scripts/bench_verdict.sh $(XCHECK_DIR)/run.log 'xcheck of $(FINAL_NETLIST)'; } | tee $(XCHECK_DIR)/summary.txt
 
 .PHONY: check-xcheck
+
+# Abstract of a build that must be a drop-in for a released block, against
+# that release's abstract. Size, pins, pin order, shapes and layers must be
+# the same. Antenna figures and obstructions may differ, as long as no
+# obstruction on a routing or cut layer reaches beyond the reference's.
+ABSTRACT_REFERENCE ?= $(HANDOFF_DIR)/banting_disp.lef
+ABSTRACT_CANDIDATE ?=
+
+check-abstract-same:
+	@[ -n '$(ABSTRACT_CANDIDATE)' ] || { echo "FAIL: abstract against the reference: ABSTRACT_CANDIDATE is not set"; exit 1; }
+	python3 scripts/check_abstract.py same $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE) $(KIT_TECH_LEF)
+
+.PHONY: check-abstract-same
