@@ -49,7 +49,8 @@ check-scan: $(CELL_DIR)/models.f
 		--status $$status --spares '$(SPARE_MAP)' | tee $(SCAN_DIR)/summary.txt
 
 # Idle power against full load. The stimulus run finds both windows, and one
-# run for each window writes its activity.
+# run for each window writes its activity. The spare map's cells, if one is
+# given, stay in the figures and are also reported apart.
 POWER_DIR := $(CHECKS_DIR)/power
 
 check-idle-power: $(CELL_DIR)/models.f
@@ -68,7 +69,7 @@ check-idle-power: $(CELL_DIR)/models.f
 	done
 	status=0; \
 	ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(CHECK_SDC) LIBS='$(TYPICAL_LIBS)' \
-		FULL_SAIF=$(POWER_DIR)/full.saif IDLE_SAIF=$(POWER_DIR)/idle.saif SAIF_SCOPE=power_tb/dut \
+		FULL_SAIF=$(POWER_DIR)/full.saif IDLE_SAIF=$(POWER_DIR)/idle.saif SAIF_SCOPE=power_tb/dut SPARE_MAP='$(SPARE_MAP)' \
 		$(LAYOUT_SHELL) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 || status=$$?; \
 	grep -q '^== standard-cell power' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; \
 	sed -n '/^== standard-cell power/,$$p' $(POWER_DIR)/power.log | tee $(POWER_DIR)/summary.txt; \

@@ -1,7 +1,8 @@
 # Standard-cell power in idle against full load, on the routed layout at the typical corner
 #
 # Environment: ODB_FILE, SPEF_FILE, SDC_FILE, LIBS (typical Liberty), FULL_SAIF and
-# IDLE_SAIF (net activity of each window), SAIF_SCOPE (the block's instance in them)
+# IDLE_SAIF (net activity of each window), SAIF_SCOPE (the block's instance in them),
+# SPARE_MAP (the spare map, or empty)
 
 set idle_limit_pct 15.0
 set annotated_min_pct 95.0
@@ -16,6 +17,26 @@ read_spef $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
 
 set period [get_property [get_clocks clk] period]
+
+# Spare cells
+# Their power stays in every figure, since a spare flop on a running clock
+# still draws clock power, and it is also given apart.
+source [file join [file dirname [info script]] spare_map.tcl]
+set spare_cells {}
+set spare_flop_names {}
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+if {$spare_map ne ""} {
+    dict for {name entry} [read_spare_map $spare_map] {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} {
+            error "idle power: the spare map lists $name, which the layout lacks"
+        }
+        lappend spare_cells $cell
+        if {[lindex $entry 1] eq "flop"} {
+            lappend spare_flop_names $name
+        }
+    }
+}
 
 # Every driver pin that a net's activity can land on
 set drivers {}
@@ -106,6 +127,31 @@ proc cell_power {} {
     return [list $cells [expr {[lindex $power(Macro) 3] * 1e3}]]
 }
 
+# Power of the spare cells from the report by instance: flops, the other
+# cells and the sum, each in mW
+proc spare_power {} {
+    global spare_cells spare_flop_names
+    with_output_to_variable report { report_power -instances $spare_cells -digits 6 }
+    set flops 0.0
+    set others 0.0
+    set read 0
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> - - - total name]
+                && [string is double -strict $total]} {
+            incr read
+            if {$name in $spare_flop_names} {
+                set flops [expr {$flops + $total * 1e3}]
+            } else {
+                set others [expr {$others + $total * 1e3}]
+            }
+        }
+    }
+    if {$read != [llength $spare_cells]} {
+        error "idle power: the power report lists $read of [llength $spare_cells] spare cells"
+    }
+    return [list $flops $others [expr {$flops + $others}]]
+}
+
 set driver_count [llength [concat {*}[dict values $drivers]]]
 puts "== standard-cell power at the typical corner, macros excluded (mW)"
 puts [format "%-6s %9s %9s %10s %9s %8s %8s %10s" window time_ns internal switching leakage cells macros annotated]
@@ -114,6 +160,9 @@ foreach window {full idle} variable {FULL_SAIF IDLE_SAIF} {
     set annotated_pct [expr {100.0 * [llength $pins] / $driver_count}]
     lassign [cell_power] cells macros
     set total($window) [lindex $cells 3]
+    if {[llength $spare_cells] > 0} {
+        set spares($window) [spare_power]
+    }
     set coverage($window) $annotated_pct
     puts [format "%-6s %9.1f %9.3f %10.3f %9.3f %8.3f %8.3f %9.1f%%" $window [expr {$duration / 1000.0}] \
         {*}$cells $macros $annotated_pct]
@@ -121,6 +170,19 @@ foreach window {full idle} variable {FULL_SAIF IDLE_SAIF} {
     if {[llength $ports]} {
         unset_power_activity -input_ports $ports
     }
+}
+
+set spare_note ""
+if {[llength $spare_cells] > 0} {
+    puts "== spare cells of $spare_map, in the cells column above (uW)"
+    puts [format "%-6s %9s %9s %9s" window flops others spares]
+    foreach window {full idle} {
+        puts [format "%-6s %9.3f %9.3f %9.3f" $window {*}[lmap value $spares($window) {expr {$value * 1e3}}]]
+    }
+    puts "spare cells: [llength $spare_flop_names] flops and\
+        [expr {[llength $spare_cells] - [llength $spare_flop_names]}] other cells counted apart"
+    set spare_note [format ", spare cells included (%.3f uW idle, %.3f uW at full load)" \
+        [expr {[lindex $spares(idle) 2] * 1e3}] [expr {[lindex $spares(full) 2] * 1e3}]]
 }
 
 set ratio [expr {100.0 * $total(idle) / $total(full)}]
@@ -133,8 +195,8 @@ foreach window {full idle} {
     }
 }
 set verdict [expr {$ratio > $idle_limit_pct ? "FAIL" : "PASS"}]
-puts [format "%s: idle power: %.3f mW idle against %.3f mW at full load, %.1f%% (limit %.0f%%)" \
-    $verdict $total(idle) $total(full) $ratio $idle_limit_pct]
+puts [format "%s: idle power: %.3f mW idle against %.3f mW at full load, %.1f%% (limit %.0f%%)%s" \
+    $verdict $total(idle) $total(full) $ratio $idle_limit_pct $spare_note]
 if {$failed || $verdict eq "FAIL"} {
     exit 1
 }
