@@ -8,11 +8,17 @@ CASES_DIR := build/cases
 CASES := floorplan-check floorplan-check-final check-reset-paths check-scan check-idle-power check-clocks \
 	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
 
+# A build with a reference layout or a spare map also runs the cases of those
+# items
+CASES += $(if $(FLOORPLAN_CHECK_REFERENCE_DEF),floorplan-check-final-macro)
+CASES += $(if $(SPARE_MAP),floorplan-check-final-spare check-scan-spare)
+
 # A case is three variables: damage.CHECK makes the damaged copy in $dir from
 # the recipe in $case, args.CHECK points the check at it, and expect.CHECK
 # matches the failure line that the check must print. An error exit without
 # that line means the check stopped before judging the copy, and it counts as
-# not run.
+# not run. A second case of the same check has a name of its own and gives
+# the check as check.NAME, whose folder in tests/cases holds its recipe.
 
 # A layout script that reads IN and writes OUT
 layout_edit = IN=$(1) OUT=$(2) $(LAYOUT_SHELL) $(3)
@@ -35,6 +41,19 @@ damage.floorplan-check-final = $(call layout_edit,$(FINAL_ODB),$$dir/6_final.odb
 args.floorplan-check-final = FINAL_ODB=$$dir/6_final.odb FLOORPLAN_CHECK_FINAL_LOG=check_floorplan_final_case
 expect.floorplan-check-final = ^FAIL: [0-9]+ cells in the halo of gen_ucode_ram
 
+# One site's move of a macro, which only the comparison with the reference
+# finds. Without a reference the layout is compared with its own DEF.
+check.floorplan-check-final-macro = floorplan-check-final
+damage.floorplan-check-final-macro = $(call layout_edit,$(FINAL_ODB),$$dir/6_final.odb,$$case/ucode_ram_one_site_east.tcl)
+args.floorplan-check-final-macro = FINAL_ODB=$$dir/6_final.odb FLOORPLAN_CHECK_FINAL_LOG=check_floorplan_final_macro_case \
+	FLOORPLAN_CHECK_REFERENCE_DEF=$(or $(FLOORPLAN_CHECK_REFERENCE_DEF),$(basename $(FINAL_ODB)).def)
+expect.floorplan-check-final-macro = ^FAIL: macro gen_ucode_ram\[1\][^ ]* stands at
+
+check.floorplan-check-final-spare = floorplan-check-final
+damage.floorplan-check-final-spare = awk -f $$case/spare_flop_dropped.awk $(SPARE_MAP) > $$dir/spare_map.tsv
+args.floorplan-check-final-spare = SPARE_MAP=$$dir/spare_map.tsv FLOORPLAN_CHECK_FINAL_LOG=check_floorplan_final_spare_case
+expect.floorplan-check-final-spare = ^FAIL: spare_c[0-9]+_flop_[0-9]+ \(.*\) is a scan flop outside every chain
+
 damage.check-clocks = $(call layout_edit,$(FINAL_ODB),$$dir/6_final.odb,$$case/port_flop_on_root.tcl)
 args.check-clocks = FINAL_ODB=$$dir/6_final.odb
 expect.check-clocks = ^FAIL: port skew
@@ -55,6 +74,11 @@ expect.check-reset-paths = ^MISS rst_n reaches
 damage.check-scan = awk -f $$case/chain7_into_8.awk $(SCAN_CHAINS) $(SCAN_CHAINS) > $$dir/scan_chains.tsv
 args.check-scan = SCAN_CHAINS=$$dir/scan_chains.tsv
 expect.check-scan = ^FAIL: scan shift: chain [0-9]+: [1-9][0-9]* scan_out mismatches
+
+check.check-scan-spare = check-scan
+damage.check-scan-spare = awk -f $$case/spare_flop_dropped.awk $(SPARE_MAP) > $$dir/spare_map.tsv
+args.check-scan-spare = SPARE_MAP=$$dir/spare_map.tsv
+expect.check-scan-spare = ^FAIL: scan shift: 1 flops not in any chain, first spare_c[0-9]+_flop_[0-9]+
 
 damage.check-idle-power = sed -f $$case/root_gates_open.sed $(FINAL_NETLIST) > $$dir/6_final.v
 args.check-idle-power = FINAL_NETLIST=$$dir/6_final.v
@@ -97,6 +121,13 @@ damage.check-handoff-sdc = $(handoff_links) && \
 args.check-handoff-sdc = HANDOFF_DIR=$$dir/handoff
 expect.check-handoff-sdc = ^FAIL: .*(at_mean_arrival|fetch_ready_q)
 
+# The abstract against the reference, with a pin moved in a copy of the
+# build's abstract, or of the reference's where none is given
+damage.check-abstract-same = awk -f $$case/scan_en_north.awk $(or $(ABSTRACT_CANDIDATE),$(ABSTRACT_REFERENCE)) \
+	> $$dir/banting_disp.lef
+args.check-abstract-same = ABSTRACT_CANDIDATE=$$dir/banting_disp.lef
+expect.check-abstract-same = ^FAIL: abstract against the reference: pin scan_en:
+
 # RTL
 damage.lane-count = mkdir -p $$dir/rtl && cp $(RTL_FILES) $$dir/rtl/ && \
 	patch -s -p1 -d $$dir < $$case/update_writes_rb.patch
@@ -106,7 +137,7 @@ expect.lane-count = ^FAIL: [678]\.(workload|cracked)\.[0-9]+:
 # One case: the damaged copy, then the check on it in a sub-make. The verdict
 # line goes to the screen and to verdict.txt.
 case-%: FORCE
-	@case=tests/cases/$*; dir=$(CASES_DIR)/$*; \
+	@case=tests/cases/$(or $(check.$*),$*); dir=$(CASES_DIR)/$*; \
 	rm -rf $$dir && mkdir -p $$dir; \
 	report() { printf '%-22s %s\n' $* "$$1" | tee $$dir/verdict.txt; }; \
 	if [ -z '$(expect.$*)' ]; then report "NOT RUN: no case of this name"; exit 1; fi; \
@@ -114,7 +145,8 @@ case-%: FORCE
 		report "NOT RUN: the damaged copy was not made, see $$dir/damage.log"; exit 1; \
 	fi; \
 	status=0; \
-	$(MAKE) --no-print-directory $* $(args.$*) CHECKS_DIR=$$dir/checks > $$dir/check.log 2>&1 || status=$$?; \
+	$(MAKE) --no-print-directory $(or $(check.$*),$*) $(args.$*) CHECKS_DIR=$$dir/checks > $$dir/check.log 2>&1 \
+		|| status=$$?; \
 	line=$$(grep -m 1 -E '$(expect.$*)' $$dir/check.log || true); \
 	if [ $$status -eq 0 ]; then \
 		report "PASSED on the damaged copy, see $$dir/check.log"; exit 1; \

@@ -539,7 +539,8 @@ if {$reference eq ""} {
     if {$failures == $before} {
       pass "$message: places, orientations, rows and die area the same"
     } else {
-      fail "$message: [expr {$failures - $before}] differences"
+      set differences [expr {$failures - $before}]
+      fail "$message: $differences [expr {$differences == 1 ? "difference" : "differences"}]"
     }
   }
 }
