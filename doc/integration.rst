@@ -560,6 +560,22 @@ build/ci/signoff_ir`` and then ``make handoff HANDOFF_SIGNOFF=build/ci/signoff_i
      - Every hand-off constraint file names no helper and reads in plain OpenSTA
        without a warning, and both sides are then timed
 
+A build that must be a drop-in for a released block has its abstract compared
+with the release's by ``make check-abstract-same``, which ``make handoff``
+does not run yet. ``ABSTRACT_CANDIDATE`` names the build's abstract and
+``ABSTRACT_REFERENCE`` the release's (release 1.0.1's in ``build/handoff`` by
+default). The check fails on any difference in the header, the macro's
+class, origin and size, the set of pins and their order, and each pin's
+direction, use, shapes and layers. Two kinds of difference are allowed, and
+the check lists them:
+
+- a pin's antenna figures, because they follow the cells behind the pin,
+  which a new synthesis changes;
+- the obstructions, because they cover the block's own cells and wiring.
+  An obstruction on a routing or cut layer must still lie within the
+  reference's on that layer, so that the chip keeps every track it had over
+  the block. The implant and threshold layers may differ freely.
+
 Status
 ------
 

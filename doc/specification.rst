@@ -1078,6 +1078,12 @@ Every one of these runs on the final layout of each build, with that build's
 own RTL, synthesis and netlists. Release 1.0.1 is also checked at global
 placement, and release 1.1 keeps its floorplan.
 
+In a build with spare cells, the checks read the spare map (``SPARE_MAP``)
+and count its instances apart. The spare flops stand in no chain, so the scan
+shift and the floorplan check set them aside, while any other register outside
+the chains still fails. The idle power figure keeps the spares' power, since a
+spare flop on a running clock still draws clock power, and gives it apart.
+
 Status
 ------
 

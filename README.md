@@ -230,7 +230,8 @@ versions and which one runs each step.
 | `make check-gate-enables` | The root clock gates' edges against the stop and wake counts of the specification, on the RTL and on the synthesized and final netlists |
 | `make check-xcheck` | The four-state run from all X through reset on the final netlist with the kit's cell models (`make bench-xcheck` runs it on the RTL) |
 | `make floorplan-check` | Outline, macros, pins, supply pins, layers and scan chains of the global placement, with the starting utilization (also in CI) |
-| `make floorplan-check-final` | The same on the final layout, where the halos are judged and the utilization is reported but not judged |
+| `make floorplan-check-final` | The same on the final layout, where the halos are judged and the utilization is reported but not judged. `FLOORPLAN_CHECK_REFERENCE_DEF` adds the comparison of macros and rows with a reference layout, and `SPARE_MAP` counts the spare cells apart |
+| `make check-abstract-same` | A build's abstract (`ABSTRACT_CANDIDATE`) against the release abstract it must replace (`ABSTRACT_REFERENCE`) |
 | `make check-scan check-idle-power check-clocks check-routing check-layers check-vt` | The project's own checks of the final layout |
 | `make own-checks-release`, `make own-checks-serialize` | Every own check on that build's final layout, with the build's own RTL, synthesis and netlists, results in `build/checks` and `build/serialize/checks` (part of `make signoff`) |
 | `make cells-by-unit` | Cells of each module, from a synthesis that keeps the hierarchy |
