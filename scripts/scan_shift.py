@@ -46,11 +46,11 @@ def read_chains(path):
 
 
 def read_spares(path):
-    """Spare map, one row per spare instance: {instance: (master, kind)}."""
+    """Spare map, one row per spare instance after its comment lines: {instance: (master, kind)}."""
     if not path:
         return {}
     try:
-        lines = Path(path).read_text().splitlines()
+        lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
     except OSError as error:
         fail(f"cannot read the spare map: {error}")
     if not lines or lines[0].split("\t") != SPARE_HEADER:

@@ -1,14 +1,14 @@
 # Spare map reader for the layout checks
 
 # Returns a dict of instance name to {master kind}, or raises an error on a
-# map that cannot be read whole
+# map that cannot be read whole. Lines starting with # are comments.
 proc read_spare_map {path} {
   set header {cluster region instance master kind vt x_um y_um branch}
   set kinds {inv buf nand2 nor2 aoi21 oai21 xor2 flop tie}
   if {[catch {open $path} channel]} {
     error "cannot read the spare map '$path'"
   }
-  set lines [split [string trimright [read $channel] \n] \n]
+  set lines [lsearch -all -inline -not -glob [split [string trimright [read $channel] \n] \n] "#*"]
   close $channel
   if {[split [lindex $lines 0] \t] ne $header} {
     error "$path has no spare map header ([join $header])"
