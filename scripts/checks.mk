@@ -33,21 +33,24 @@ $(CELL_DIR)/models.f: $(KIT_MODELS) scripts/checks.mk
 		done; \
 	done
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist. The flops of the
+# spare map, if one is given, stand in no chain and are counted apart.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SPARE_MAP ?=
 
 check-scan: $(CELL_DIR)/models.f
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
-		--cells $< --macros models --bench tb/scan/scan_shift_tb.sv --out $(SCAN_DIR)
+		--cells $< --macros models --bench tb/scan/scan_shift_tb.sv --out $(SCAN_DIR) --spares '$(SPARE_MAP)'
 	status=0; \
 	$(call simulate,$(SCAN_DIR)/files.f,scan_shift_tb,1,+chains=$(SCAN_DIR)/chains.txt) \
 		> $(SCAN_DIR)/simulation.log 2>&1 || status=$$?; \
 	python3 scripts/scan_shift.py verdict --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/simulation.log \
-		--status $$status | tee $(SCAN_DIR)/summary.txt
+		--status $$status --spares '$(SPARE_MAP)' | tee $(SCAN_DIR)/summary.txt
 
 # Idle power against full load. The stimulus run finds both windows, and one
-# run for each window writes its activity.
+# run for each window writes its activity. The spare map's cells, if one is
+# given, stay in the figures and are also reported apart.
 POWER_DIR := $(CHECKS_DIR)/power
 
 check-idle-power: $(CELL_DIR)/models.f
@@ -66,7 +69,7 @@ check-idle-power: $(CELL_DIR)/models.f
 	done
 	status=0; \
 	ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(CHECK_SDC) LIBS='$(TYPICAL_LIBS)' \
-		FULL_SAIF=$(POWER_DIR)/full.saif IDLE_SAIF=$(POWER_DIR)/idle.saif SAIF_SCOPE=power_tb/dut \
+		FULL_SAIF=$(POWER_DIR)/full.saif IDLE_SAIF=$(POWER_DIR)/idle.saif SAIF_SCOPE=power_tb/dut SPARE_MAP='$(SPARE_MAP)' \
 		$(LAYOUT_SHELL) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 || status=$$?; \
 	grep -q '^== standard-cell power' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; \
 	sed -n '/^== standard-cell power/,$$p' $(POWER_DIR)/power.log | tee $(POWER_DIR)/summary.txt; \
@@ -175,3 +178,16 @@ check-xcheck: $(CELL_DIR)/models.f $(FINAL_NETLIST)
 		scripts/bench_verdict.sh $(XCHECK_DIR)/run.log 'xcheck of $(FINAL_NETLIST)'; } | tee $(XCHECK_DIR)/summary.txt
 
 .PHONY: check-xcheck
+
+# Abstract of a build that must be a drop-in for a released block, against
+# that release's abstract. Size, pins, pin order, shapes and layers must be
+# the same. Antenna figures and obstructions may differ, as long as no
+# obstruction on a routing or cut layer reaches beyond the reference's.
+ABSTRACT_REFERENCE ?= $(HANDOFF_DIR)/banting_disp.lef
+ABSTRACT_CANDIDATE ?=
+
+check-abstract-same:
+	@[ -n '$(ABSTRACT_CANDIDATE)' ] || { echo "FAIL: abstract against the reference: ABSTRACT_CANDIDATE is not set"; exit 1; }
+	python3 scripts/check_abstract.py same $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE) $(KIT_TECH_LEF)
+
+.PHONY: check-abstract-same
