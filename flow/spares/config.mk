@@ -12,3 +12,9 @@ export SYNTH_NETLIST_FILES = build/serialize/synth/banting_disp.v
 export POST_GLOBAL_PLACE_TCL = flow/spares/gplace.tcl
 export SPARES_SETTINGS = flow/spares/settings.tcl
 
+
+# Clock tree repair
+# The spare clusters beside the loop and the flush compare take rows that
+# their cells would use, and these paths kept only 4 ps in the placement
+# estimate after the tree, so repair works to a setup margin here.
+export SETUP_SLACK_MARGIN = 20

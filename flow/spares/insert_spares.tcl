@@ -502,8 +502,8 @@ foreach left $macros {
     if {$place eq ""} {
       error "spares: no room at the far end of the channel at x $x"
     }
-    set flop_branches [lrepeat $spare_flops [nearest_branch {*}$place]]
-    add_cluster channel {*}$place LVT $spare_kinds $flop_branches
+    set flop_branches [lrepeat $spare_channel_flops [nearest_branch {*}$place]]
+    add_cluster channel {*}$place LVT $spare_channel_kinds $flop_branches
     incr channels
   }
 }
@@ -563,7 +563,8 @@ for {set round 0} {$round < $::spare_fill_limit} {incr round} {
     break
   }
   # Of the legal points within reach of the worst register, the one that
-  # reaches the most short registers, clear of the overflow where possible
+  # reaches the most short registers, and a point clear of the overflow
+  # before any other
   set worst [lindex [lsort -integer -index 2 $short] 0]
   lassign $worst wx wy
   set step 0.54
@@ -580,13 +581,12 @@ for {set round 0} {$round < $::spare_fill_limit} {incr round} {
       if {![legal $px $py]} {
         continue
       }
-      set score 0
+      set score [expr {1000 * [clear_of_overflow $px $py]}]
       foreach candidate $short {
         if {abs([lindex $candidate 0] - $px) + abs([lindex $candidate 1] - $py) <= $spare_reach} {
-          incr score 2
+          incr score
         }
       }
-      incr score [clear_of_overflow $px $py]
       if {$score > $best_score} {
         set best_score $score
         set place [list $px $py]

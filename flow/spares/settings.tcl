@@ -26,6 +26,19 @@ set spare_flops 1
 set spare_branch_flops 2
 
 # Loop and flush compare clusters, in SLVT with one flop each
+# Each channel cluster holds the whole class, because the channel walls
+# leave no other cluster in reach of the registers at the far end
+set spare_channel_kinds {
+  {inv   INVx1   4}
+  {buf   BUFx2   2}
+  {nand2 NAND2x1 4}
+  {nor2  NOR2x1  4}
+  {aoi21 AOI21x1 2}
+  {oai21 OAI21x1 2}
+  {xor2  XOR2x1  2}
+}
+set spare_channel_flops 2
+
 set spare_former_clusters 4
 set spare_former_kinds {
   {inv   INVx1   3}
@@ -38,7 +51,10 @@ set spare_former_kinds {
 }
 
 # Gcells where release 1.0.1's global route overflowed (centres, um), from a
-# global route of its routed database. Grid clusters keep 3 um clear of them.
+# global route of its routed database, and the mouth of the second buffer
+# pair's channel, where this build's first trials overflowed with a fill
+# cluster there. Grid clusters keep 3 um clear of them, and fill clusters
+# do wherever the reach allows.
 set spare_keep_clear 3.0
 set spare_overflow_gcells {
   {49.3 88.1} {49.3 93.2} {49.3 94.9} {59.0 15.7} {61.8 21.4} {63.6 37.9}
@@ -47,4 +63,5 @@ set spare_overflow_gcells {
   {72.7 15.1} {72.7 20.8} {72.7 26.5} {75.0 15.1} {75.5 10.0} {75.5 15.1}
   {80.7 14.0} {80.7 14.5} {80.7 15.1} {80.7 16.8} {80.7 5.4} {83.5 16.2}
   {124.5 96.6} {132.5 16.2}
+  {51.0 80.1} {51.0 81.8} {51.0 83.5} {53.9 80.1}
 }

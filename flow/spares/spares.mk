@@ -112,7 +112,7 @@ SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_fin
 	FINAL_GDS=$(SPR_RESULTS)/6_final.gds SCAN_CHAINS=$(SPR_RESULTS)/scan_chains.tsv \
 	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SER_RTL_FILES)' \
 	GATE_SYNTH_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v \
-	FLOORPLAN_CHECK_DESIGN=$(SPR_RESULTS)/3_3_place_gp.odb $(SPR_FLOORPLAN_SETTINGS)
+	FLOORPLAN_CHECK_DESIGN=$(SPR_RESULTS)/3_3_place_gp.odb $(SPR_FLOORPLAN_SETTINGS) SPARE_MAP=$(SPARES_MAP)
 
 # Sign-off of banting_disp_spares alone, then the own checks
 spares-signoff: $(SPR_RESULTS)/6_final.gds $(MACRO_VIEWS)
@@ -121,18 +121,29 @@ spares-signoff: $(SPR_RESULTS)/6_final.gds $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory own-checks-spares || status=1; \
 	exit $$status
 
-# The floorplan check on the global placement, for CI
+# The floorplan check on the global placement, for CI, with a spare map of
+# the placement in the build folder
+SPR_GP_MAP := $(SPR_DIR)/spare_map_gp.tsv
+
 spares-floorplan-check: $(SPR_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory -o $< floorplan-check FLOORPLAN_CHECK_DESIGN=$< $(SPR_FLOORPLAN_SETTINGS)
+	$(MAKE) --no-print-directory spare-map SPARES_DEF=$(SPR_RESULTS)/3_3_place_gp.def SPARES_MAP=$(SPR_GP_MAP)
+	$(MAKE) --no-print-directory -o $< floorplan-check FLOORPLAN_CHECK_DESIGN=$< $(SPR_FLOORPLAN_SETTINGS) \
+		SPARE_MAP=$(SPR_GP_MAP)
 
 # Sign-off's early items on the global placement, for CI
 spares-early: $(SPR_RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
 	signoff run $(SPR_CONFIG) --early $(SPR_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/signoff_early_spares
 
-# Hand-off views of the base, in a folder of their own
+# Hand-off views of the base, in a folder of their own, with the spare map
+# and the abstract compared with release 1.0.1's
 spares-handoff: $(SPR_RESULTS)/6_final.gds
+	@[ -f build/handoff/banting_disp.lef ] || { echo "FAIL: spares-handoff: release 1.0.1's abstract is not built (make handoff-release)"; exit 1; }
 	$(MAKE) --no-print-directory -o $(SPR_RESULTS)/6_final.gds handoff-release RESULTS=$(SPR_RESULTS) \
 		HANDOFF_DIR=build/handoff_spares HANDOFF_SIGNOFF=$(CI_DIR)/signoff_spares
+	$(MAKE) --no-print-directory spare-map SPARES_HANDOFF_DIR=build/handoff_spares
+	cd build/handoff_spares && find . -type f ! -path './logs/*' ! -name contents.tsv -printf '%P\t%s\n' | sort > contents.tsv
+	$(MAKE) --no-print-directory check-abstract-same ABSTRACT_REFERENCE=build/handoff/banting_disp.lef \
+		ABSTRACT_CANDIDATE=build/handoff_spares/banting_disp.lef
 
 .PHONY: spares-signoff spares-floorplan-check spares-early spares-handoff
 
