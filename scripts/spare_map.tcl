@@ -1,7 +1,8 @@
 # Spare map reader for the layout checks
 
-# Returns a dict of instance name to {master kind}, or raises an error on a
-# map that cannot be read whole. Lines starting with # are comments.
+# Returns a dict of instance name to {master kind region vt x_um y_um}, or
+# raises an error on a map that cannot be read whole. Lines starting with #
+# are comments.
 proc read_spare_map {path} {
   set header {cluster region instance master kind vt x_um y_um branch}
   set kinds {inv buf nand2 nor2 aoi21 oai21 xor2 flop tie}
@@ -19,15 +20,16 @@ proc read_spare_map {path} {
   foreach line [lrange $lines 1 end] {
     incr number
     set fields [split $line \t]
-    lassign $fields - - instance master kind
+    lassign $fields - region instance master kind vt x y
     if {[llength $fields] != [llength $header] || $kind ni $kinds
-        || ![regexp "^spare_c\\d+_${kind}_\\d+\$" $instance]} {
+        || ![regexp "^spare_c\\d+_${kind}_\\d+\$" $instance]
+        || ![string is double -strict $x] || ![string is double -strict $y]} {
       error "$path:$number: unread line '$line'"
     }
     if {[dict exists $spares $instance]} {
       error "$path:$number: $instance is listed twice"
     }
-    dict set spares $instance [list $master $kind]
+    dict set spares $instance [list $master $kind $region $vt $x $y]
   }
   if {[dict size $spares] == 0} {
     error "$path lists no spare instance"
