@@ -482,6 +482,7 @@ include flow/compact/compact.mk
 # Release 1.3, the tape-out base with spare cells, and its spare map and check
 include flow/spares/spares.mk
 include scripts/spares_checks.mk
+include scripts/spare_stage.mk
 
 # What the sign-off runs read, built before they start side by side
 signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(SPR_RESULTS)/6_final.gds \

@@ -105,7 +105,7 @@ all: spares
 # with the base's outline figures, then every check on its final layout
 SPR_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=spares DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
 	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
-SPR_OWN_CHECKS = floorplan-check $(OWN_CHECKS) spare-map check-spares
+SPR_OWN_CHECKS = spare-map floorplan-check $(OWN_CHECKS) check-spares
 SPR_FINAL_GDS = $(SPR_RESULTS)/6_final.gds
 SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_final.v \
 	FINAL_ODB=$(SPR_RESULTS)/6_final.odb FINAL_SPEF=$(SPR_RESULTS)/6_final.spef \
