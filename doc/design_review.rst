@@ -644,3 +644,107 @@ at the floorplan), the cell area of the ring station, reset synchronizers and
 output register against the band (about 20% of it), the pin slots on every
 edge, the plan's IR arithmetic, and the tracks through the corridor between the
 microcode row and the completion table.
+
+Review of the tape-out base (release 1.3)
+-----------------------------------------
+
+Release 1.3 lays release 1.1's function out again at release 1.0.1's outline
+with spare cells (*Banting-disp tape-out base*). Reviewers with no part in the
+plan, given the requirements, the plan and the released layout's documents,
+scripts and run records, worked the spare fabric and the drop-in claim before
+the first layout. Their figures were estimates from the floorplan, the kit's
+Liberty tables and the platform's wire RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Too few clusters for the class. About 10,300 um2 of rows lie outside
+       macros, halos, channels and the strip. 27 grid clusters give a pitch of
+       about 19.5 um, so a register has about one cluster (9 gates, 2 flops)
+       within 15 um, and some points none, against the class of 20 gates and
+       2 flops.
+     - serious
+     - A grid at 13 um and fill clusters wherever a register is short. The
+       real rows outside the channels are 10,378 um2. Because the class must
+       hold at every register, not on average, the fabric came out at 135
+       clusters and 4.5% of the placed cells, about twice the plan's 2%, and
+       taking out every cluster that no register needs removed only 3.
+     - ``make check-spares`` (every register's spares within 15 um against
+       the class) on the final layout, and its case with a map that misses
+       the channel clusters
+   * - S2
+     - Registers in the macro pin channels are 23 to 28 um from the nearest
+       rows outside, so no grid cluster reaches them.
+     - serious
+     - One cluster at the far end of each of the eight channels, holding the
+       whole class by itself (20 gates, 2 flops), because the channel walls
+       leave no other cluster within reach of the registers there.
+     - The same reach check, which counts the channel registers
+   * - S3
+     - LVT spares cannot enter the group-rule loop or the flush compare. One
+       LVT NAND2 with 10 to 15 um of wire costs 40 to 50 ps at SS, about all
+       that these paths keep, and a threshold cannot change later.
+     - serious
+     - Four SLVT clusters of 12 gates and 1 flop at the loop (48 gates, 4
+       flops) and one at the flush compare. On the final layout one SLVT stage
+       costs 20 to 22 ps on the loop and 35 to 37 ps on the flush compare,
+       where it leaves only 3 ps, so a change there takes a spare stage only
+       on a net of one or two loads.
+     - ``make spare-stage`` (trial insertion of the nearest spare on the five
+       worst loop and flush compare paths at SS), the SLVT share of
+       ``make check-vt``, and the former and flush rules of
+       ``make check-spares``
+   * - S4
+     - Spare flops on one gated branch cannot serve logic that runs while the
+       block is idle, a register written over the ring while idle, or
+       ``ring_clk``.
+     - serious
+     - Each flop on the branch of the logic around it, and clusters on the
+       ungated ``clk`` at the credit counter, activity flags and reset
+       synchronizers, and on ``ring_clk`` at the ring side.
+     - The clock branch of every spare flop traced in the final tree against
+       the map (``make check-spares``, with a case of a flop on the wrong
+       gate), and the idle power check with the spares counted
+   * - S5
+     - Plain spare flops cannot join a scan chain, and the floorplan check
+       fails every register outside the chains.
+     - serious
+     - Spare flops are SDFHx1 with D, SI and SE tied low, stitched in metal
+       into the nearest chain of their clock when used. The scan, floorplan
+       and idle checks count the map's spares apart and say how many.
+     - ``make check-scan``, ``make floorplan-check-final`` and
+       ``make check-idle-power`` on the final layout with the map, and their
+       cases of a spare flop missing from the map
+   * - S6
+     - The ``[frozen]`` kinds do not hold macro places and orientations or the
+       rows, and placement would fail on every resynthesized cell.
+     - minor
+     - ``[frozen]`` keeps ports, pins, pin order and outline. The floorplan
+       check of the final layout compares the macros and rows with release
+       1.0.1's final DEF, and the hand-off compares the abstract.
+     - ``make floorplan-check-final`` with ``FLOORPLAN_CHECK_REFERENCE_DEF``
+       and its case with one macro moved by a site, and
+       ``make check-abstract-same`` with its case of a moved pin
+   * - S7
+     - Zero overflow has no lever left, because the drop-in freezes the pins
+       and macros, and clusters at the ring station would sit where release
+       1.0.1's four edges are.
+     - minor
+     - Clusters keep clear of release 1.0.1's overflow gcells. The final
+       layout keeps 11 edges, at the places where release 1.0.1 overflowed,
+       one track each with free tracks, and none within 1 um of a spare. The
+       aim of no more than 4 was not reached.
+     - The overflow places against the spare map
+       (``scripts/overflow_sites.py``) in the run record *Tape-out base*
+
+The review also checked and found to close: utilization at global placement
+(about 52% without the spares), the die (21,191 um2 at 1.572), IR drop (spares
+draw almost no current), the idle figure, the SLVT share, the chain lengths,
+and the frozen ports, pins, pin order and outline.

@@ -562,7 +562,7 @@ build/ci/signoff_ir`` and then ``make handoff HANDOFF_SIGNOFF=build/ci/signoff_i
 
 A build that must be a drop-in for a released block has its abstract compared
 with the release's by ``make check-abstract-same``, which ``make handoff``
-does not run yet. ``ABSTRACT_CANDIDATE`` names the build's abstract and
+runs for the tape-out base. ``ABSTRACT_CANDIDATE`` names the build's abstract and
 ``ABSTRACT_REFERENCE`` the release's (release 1.0.1's in ``build/handoff`` by
 default). The check fails on any difference in the header, the macro's
 class, origin and size, the set of pins and their order, and each pin's
@@ -634,3 +634,46 @@ on ``VSS`` at the block's pins. A chip that places the derivative needs a
 budget that gives the block's level its own share, or feeds its M7 pins with
 less drop than that. The figures rest on the macros' typical-only views and
 are estimates.
+
+The tape-out base and metal-only changes
+----------------------------------------
+
+Release 1.3 is release 1.0.1's block with release 1.1's function and a
+fabric of spare cells (*Banting-disp tape-out base*). Its die, rows, macros,
+ports, pin shapes, pin order and supply pins are release 1.0.1's, and its
+abstract in ``build/handoff_spares/banting_disp.lef`` passes
+``make check-abstract-same`` against release 1.0.1's, so a chip that placed
+release 1.0.1 takes it without a change to its floorplan or top-level routing.
+The netlist, timing views, SPEF and constraints are new and replace the
+release's. The spare map is ``build/handoff_spares/spare_map.tsv``.
+
+A later functional change on this base is made in the metal layers alone:
+
+- The change is synthesized as a small patch, as for release 1.1, and its
+  gates and flops are mapped onto spares of the map within 15 um of the
+  registers they serve. The class of change that the fabric allows is given
+  in the base's document.
+- Only the routing layers change: V1 to V6 and M2 to M7, which are all that
+  signal routing uses. Every cell keeps its place, master and threshold, and
+  the layers up to M1 and V0, the power grid and the macros stay as they are.
+- A used spare gate has its inputs taken off its cluster's tie net and joined
+  to the patch's nets, and its output wired to its loads. Unused spares stay
+  tied, with open outputs.
+- A used spare flop already sits on its clock branch, so the clock tree does
+  not change. Its D input is joined to the patch, its SE to the ``scan_en``
+  branch of the chain it joins, and it is stitched into the nearest chain of
+  its clock: the SI of the flop that follows it in the chain moves to the
+  spare's QN, and the spare's SI takes the QN of the flop before it. The
+  chain grows by one (the longest is 360 of the 499 allowed), its data from
+  that point on is inverted once more because the scan flop has only QN, and
+  ``scan_chains.tsv`` and the test patterns are written again. Spare flops
+  have no reset, so a register that needs one is built with a gate on D.
+- The change is signed off with a ``[frozen]`` table against the base's final
+  DEF that keeps ports, pins, pin order, outline and placement, and with goals
+  of no cell added and none moved. Its wiring is routed incrementally on the
+  base's routed database, with every cell locked, as release 1.1's ECO was
+  (``eco/serialize/eco.tcl``).
+
+A change that needs more than the class allows, another cell kind or
+threshold, a new port or a moved macro is a base-layer change and a new
+release of the base.
