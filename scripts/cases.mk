@@ -13,6 +13,7 @@ CASES := floorplan-check floorplan-check-final check-reset-paths check-scan chec
 # items
 CASES += $(if $(FLOORPLAN_CHECK_REFERENCE_DEF),floorplan-check-final-macro)
 CASES += $(if $(SPARE_MAP),floorplan-check-final-spare check-scan-spare)
+CASES += check-abstract-same
 
 # A case is three variables: damage.CHECK makes the damaged copy in $dir from
 # the recipe in $case, args.CHECK points the check at it, and expect.CHECK

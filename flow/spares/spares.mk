@@ -105,7 +105,7 @@ all: spares
 # with the base's outline figures, then every check on its final layout
 SPR_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=spares DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
 	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
-SPR_OWN_CHECKS = spare-map floorplan-check $(OWN_CHECKS) check-spares
+SPR_OWN_CHECKS = spare-map floorplan-check $(OWN_CHECKS) check-spares overflow-sites
 SPR_FINAL_GDS = $(SPR_RESULTS)/6_final.gds
 SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_final.v \
 	FINAL_ODB=$(SPR_RESULTS)/6_final.odb FINAL_SPEF=$(SPR_RESULTS)/6_final.spef \
@@ -113,6 +113,20 @@ SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_fin
 	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SER_RTL_FILES)' \
 	GATE_SYNTH_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v \
 	FLOORPLAN_CHECK_DESIGN=$(SPR_RESULTS)/3_3_place_gp.odb $(SPR_FLOORPLAN_SETTINGS) SPARE_MAP=$(SPARES_MAP)
+
+# Global-routing overflow places against the spare map, from the flow's last
+# congestion report before detailed routing
+SPR_CONGESTION ?= $(PNR_DIR)/reports/asap7/banting_disp/spares/congestion_post_recover_power.rpt
+
+overflow-sites:
+	python3 scripts/overflow_sites.py --congestion $(SPR_CONGESTION) --map $(SPARES_MAP)
+
+damage.overflow-sites = python3 $$case/spare_on_overflow.py $(SPR_CONGESTION) $(SPARES_MAP) $$dir/spare_map.tsv
+args.overflow-sites = SPARES_MAP=$$dir/spare_map.tsv
+expect.overflow-sites = ^FAIL: overflow sites: [1-9][0-9]* of [0-9]+ overflowing gcells
+CASES += overflow-sites
+
+.PHONY: overflow-sites
 
 # Sign-off of banting_disp_spares alone, then the own checks
 spares-signoff: $(SPR_RESULTS)/6_final.gds $(MACRO_VIEWS)
