@@ -286,6 +286,8 @@ Not run
 -------
 
 - The 1.1 testbench in the simulator (Poppy), and at 6 or 7 decode lanes.
+  The simulator runs came later and passed all 14 runs (run record *Serialize
+  testbench in the simulator*); the lane counts are still not run.
 - ``make check-gate-enables`` and ``make check-cases`` on the ECO layout.
 - The four-state reset run on the ECO netlist.
 - No chip-level use of the ECO's views was run.

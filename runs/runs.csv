@@ -57,3 +57,9 @@ compact_t18,5_1_grt,4_1_cts (repair estimate),10.3,0.0,5.1,72,,,flow/compact bet
 release_1_2_compact,6_final,6_final (sign-off),33.0,0.0,6.4,56,0,5067.0,62c87fb,compact.rst
 release_1_2_record_1_0_1,6_final,6_final (sign-off),33.9,0.0,7.2,4,0,5066.6,62c87fb (layout of 7356a76),compact.rst
 release_1_2_record_1_1,6_final,6_final (sign-off),15.5,0.0,7.3,,0,5074.9,62c87fb (ECO of e59496b),compact.rst
+spares_s1,6_final,5_route (ECO stage),29.0,0.0,6.7,20,0,,eada25d,spares.rst
+spares_s2,6_final,5_route (ECO stage),17.0,0.0,7.3,25,0,,eada25d with the trial's settings,spares.rst
+spares_s3,6_final,5_route (ECO stage),19.8,0.0,5.3,26,0,,6042750,spares.rst
+spares_s4,6_final,5_route (ECO stage),32.4,0.0,8.3,18,0,,6042750 with the trial's settings,spares.rst
+spares_s5,6_final,5_route (ECO stage),39.3,0.0,7.3,11,0,,ea3ae77,spares.rst
+spares_s6,6_final,5_route (ECO stage),37.0,0.0,7.9,19,0,,ea3ae77 with the trial's settings,spares.rst

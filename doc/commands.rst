@@ -1,0 +1,83 @@
+Banting-disp make targets
+=========================
+
+Every result is rebuilt from the committed files by ``make``. Each stage keeps
+a digest of its inputs and runs again only when that digest changes. The
+tools that run each step are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command of every landing (``.ci/run``): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the global placements of the release, the compact derivative and the tape-out base
+   * - ``make``
+     - Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes
+   * - ``make signoff``
+     - The whole sign-off run on the four final layouts, release 1.0.1, the serialize ECO, the compact derivative and the tape-out base, two at a time, each followed by the project's own checks (``SIGNOFF_FLAGS=--record`` records the figures)
+   * - ``make handoff``
+     - The hand-off views in ``build/handoff``, those of release 1.1 in ``build/handoff_serialize`` and those of release 1.2 in ``build/handoff_compact`` and those of release 1.3 in ``build/handoff_spares`` with the spare map (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of ``make signoff`` (*Banting-disp integration notes*, Rebuilding the views)
+   * - ``make sim``
+     - The testbench in Verilator and in the simulator
+   * - ``make lane-count``
+     - Operations and groups per 1,000 cycles at 6, 7 and 8 decode lanes, on the workload and on cracked code
+   * - ``make check-reset-paths``
+     - Reset pins reach only the synchronizers' clear pins, on the synthesized netlist (also in CI)
+   * - ``make check-gate-enables``
+     - The root clock gates' edges against the stop and wake counts of the specification, on the RTL and on the synthesized and final netlists
+   * - ``make check-xcheck``
+     - The four-state run from all X through reset on the final netlist with the kit's cell models (``make bench-xcheck`` runs it on the RTL)
+   * - ``make floorplan-check``
+     - Outline, macros, pins, supply pins, layers and scan chains of the global placement, with the starting utilization (also in CI)
+   * - ``make floorplan-check-final``
+     - The same on the final layout, where the halos are judged and the utilization is reported but not judged. ``FLOORPLAN_CHECK_REFERENCE_DEF`` adds the comparison of macros and rows with a reference layout, and ``SPARE_MAP`` counts the spare cells apart
+   * - ``make check-abstract-same``
+     - A build's abstract (``ABSTRACT_CANDIDATE``) against the release abstract it must replace (``ABSTRACT_REFERENCE``)
+   * - ``make check-scan check-idle-power check-clocks check-routing check-layers check-vt``
+     - The project's own checks of the final layout
+   * - ``make cells-by-unit``
+     - Cells of each module, from a synthesis that keeps the hierarchy
+   * - ``make picture``
+     - Redraws ``runs/layout.png`` from the final layout
+   * - ``make model``
+     - The protocol models (outside CI)
+   * - ``make serialize``
+     - Release 1.1: the serialize ECO on the routed layout, to GDS (also part of ``make``)
+   * - ``make serialize-signoff``
+     - Release 1.1's sign-off, then every own check on the ECO layout and the equivalence of its netlist (also part of ``make signoff``)
+   * - ``make serialize-bench``
+     - The 1.1 testbench in Verilator, its 12 runs and two own runs
+   * - ``make serialize-bench-poppy``
+     - The same runs in the simulator
+   * - ``make serialize-control-zero``
+     - The attempt to prove the ECO netlist with the control at 0 equal to the release's (outside CI)
+   * - ``make compact``
+     - Release 1.2: the compact derivative from the serialize RTL's synthesis to GDS (also part of ``make``)
+   * - ``make compact-signoff``
+     - Release 1.2's sign-off and its own checks (also part of ``make signoff``)
+   * - ``make compact-handoff``
+     - Release 1.2's hand-off views in ``build/handoff_compact`` (also part of ``make handoff``)
+   * - ``make compact-picture``
+     - Redraws ``runs/compact_layout.png`` from the derivative's final layout
+   * - ``make own-checks-release``, ``own-checks-serialize``, ``own-checks-compact``, ``own-checks-spares``
+     - Every own check on one build's final layout, with the build's own RTL, synthesis and netlists, results in ``build/checks`` and each build's ``checks`` folder (part of ``make signoff``)
+   * - ``make spares``
+     - Release 1.3: the tape-out base from the serialize RTL's synthesis to GDS, with the spare fabric (also part of ``make``)
+   * - ``make spares-signoff``
+     - Release 1.3's sign-off and its own checks (also part of ``make signoff``)
+   * - ``make spares-handoff``
+     - Release 1.3's hand-off views in ``build/handoff_spares``, the spare map and the abstract compared with release 1.0.1's (also part of ``make handoff``)
+   * - ``make spare-map``, ``make check-spares``
+     - The spare map from the final DEF and the insertion's plan, and the own check of every spare and of every register's reach
+   * - ``make overflow-sites``
+     - The global-routing overflow places against the spare map
+   * - ``make spare-stage``
+     - The cost of one spare stage on the loop and flush compare paths at SS (estimate)
+   * - ``make spares-picture``
+     - Redraws ``runs/spares_layout.png`` from the base's final layout
+   * - ``make prove-variants``
+     - Each patched RTL copy in ``tests/cases/variants``, synthesized and checked for equivalence with the design (outside CI)
+   * - ``make check-cases``
+     - Each own check on a damaged copy of its input, made by the recipes in ``tests/cases``. It passes only when every check fails with its expected failure line (outside CI, after ``make`` and ``make handoff``)
