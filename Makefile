@@ -367,7 +367,7 @@ OWN_CHECK_PREFIX.spares := SPR
 # $(1) build, $(2) prefix
 define own_checks
 @if [ -z '$(2)' ] || [ -z '$($(2)_FINAL_GDS)' ] || [ -z '$(strip $($(2)_OWN_CHECKS))' ] \
-	|| [ -z '$(strip $($(2)_CHECK_VARS))' ]; then \
+	|| [ -z '$(if $(strip $($(2)_CHECK_VARS)),set)' ]; then \
 	echo "FAIL: own checks of $(1): no build of this name, or its _OWN_CHECKS, _FINAL_GDS or _CHECK_VARS is not set"; \
 	exit 1; \
 fi
