@@ -429,12 +429,28 @@ include tools/sim.mk
 
 sim: bench-verilator bench-simulator
 
-# The checks of every landing. The testbench under sign-off runs beside the
-# layout steps, which run in order. Every step runs, so that one failure does
-# not hide the others. A step that needs a failed one fails too.
+# The checks of every landing. The technology and the macro views come
+# first; then the testbench under sign-off, the release's steps and the later
+# builds' steps (which share the serialize synthesis) run side by side, each
+# list in order. Every step runs, so that one failure does not hide the
+# others. A step that needs a failed one fails too.
+CI_FIRST := tech views
 CI_BENCH := signoff-bench
-CI_STEPS := tech synth check-reset-paths placed-check equivalence signoff-early floorplan-check \
-	compact-early compact-floorplan-check spares-early spares-floorplan-check
+CI_STEPS := synth check-reset-paths placed-check equivalence signoff-early floorplan-check
+CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early spares-floorplan-check
+
+# $(1) list name, $(2) steps; each result goes to $(CI_DIR)/$(1).results
+define ci_lane
+for step in $(2); do \
+	begin=$$(date +%s); \
+	if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+		echo "passed: $$step ($$(( $$(date +%s) - begin )) s)" >> $(CI_DIR)/$(1).results; \
+	else \
+		{ echo "FAILED: $$step, last lines of $(CI_DIR)/$$step.log:"; tail -30 $(CI_DIR)/$$step.log; } \
+			>> $(CI_DIR)/$(1).results; \
+	fi; \
+done
+endef
 
 # Floorplan and scan targets, with the flow's variables in the environment.
 # FLOORPLAN_CHECK_FLOW takes a build's own flow settings (FLOW_VARIANT, and
@@ -491,29 +507,29 @@ signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)
 
 ci:
 	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.results
 	@start=$$(date +%s); \
+	$(call ci_lane,first,$(CI_FIRST)); \
 	( $(MAKE) --no-print-directory $(CI_BENCH) > $(CI_DIR)/$(CI_BENCH).log 2>&1; \
 		echo $$? > $(CI_DIR)/$(CI_BENCH).status ) & \
 	bench=$$!; \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		begin=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); echo "passed: $$step ($$(( $$(date +%s) - begin )) s)"; \
-		else \
-			failed=$$((failed + 1)); echo "FAILED: $$step, last lines of $(CI_DIR)/$$step.log:"; \
-			tail -30 $(CI_DIR)/$$step.log; \
-		fi; \
-	done; \
+	( $(call ci_lane,builds,$(CI_BUILD_STEPS)) ) & \
+	builds=$$!; \
+	$(call ci_lane,release,$(CI_STEPS)); \
+	wait $$builds; \
 	wait $$bench; \
+	cat $(CI_DIR)/first.results $(CI_DIR)/release.results $(CI_DIR)/builds.results; \
+	passed=$$(cat $(CI_DIR)/*.results | grep -c '^passed: ' || true); \
+	failed=$$(cat $(CI_DIR)/*.results | grep -c '^FAILED: ' || true); \
 	if [ "$$(cat $(CI_DIR)/$(CI_BENCH).status 2>/dev/null)" = 0 ]; then \
 		passed=$$((passed + 1)); echo "passed: $(CI_BENCH) ($$(( $$(date +%s) - start )) s from the start)"; \
 	else \
 		failed=$$((failed + 1)); echo "FAILED: $(CI_BENCH), last lines of $(CI_DIR)/$(CI_BENCH).log:"; \
 		tail -30 $(CI_DIR)/$(CI_BENCH).log; \
 	fi; \
+	expected=$$(( $(words $(CI_FIRST) $(CI_STEPS) $(CI_BUILD_STEPS)) + 1 )); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
 
 .PHONY: placed-check equivalence signoff signoff-inputs signoff-release signoff-early signoff-bench sim floorplan-check ci handoff \
 	floorplan-check-final \
