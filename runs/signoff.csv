@@ -53,3 +53,21 @@ banting_disp_serialize,setup_slack_ns,0.015528
 banting_disp_serialize,synth_cells,29218
 banting_disp_serialize,timed_endpoints,26706
 banting_disp_serialize,wire_length_um,350917
+banting_disp_spares,bench_latency_cycles,6
+banting_disp_spares,bench_measure_end_ns,4809
+banting_disp_spares,bench_measure_start_ns,365
+banting_disp_spares,bench_ops_per_kcycle,5000
+banting_disp_spares,cell_area_um2,5253.22
+banting_disp_spares,core_area_um2,19919.2
+banting_disp_spares,die_area_um2,21190.6
+banting_disp_spares,die_aspect,1.57209
+banting_disp_spares,excepted_endpoints,1234
+banting_disp_spares,exceptions,8
+banting_disp_spares,hold_slack_ns,0.007268
+banting_disp_spares,max_delays_ns,11.111
+banting_disp_spares,period_ns,1.111
+banting_disp_spares,power_mw,50.9605
+banting_disp_spares,setup_slack_ns,0.042186
+banting_disp_spares,synth_cells,29218
+banting_disp_spares,timed_endpoints,26706
+banting_disp_spares,wire_length_um,348067
