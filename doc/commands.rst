@@ -81,3 +81,43 @@ tools that run each step are listed in ``tools/README.rst``.
      - Each patched RTL copy in ``tests/cases/variants``, synthesized and checked for equivalence with the design (outside CI)
    * - ``make check-cases``
      - Each own check on a damaged copy of its input, made by the recipes in ``tests/cases``. It passes only when every check fails with its expected failure line (outside CI, after ``make`` and ``make handoff``)
+
+Folders
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - The SystemVerilog RTL, one module per file
+   * - ``models/``
+     - Behavioural models of the SRAM macros with their LEF pins
+   * - ``tb/``
+     - The testbench and its reference model
+   * - ``constraints/``
+     - Constraints by mode (``func``, ``shift``) and for the layout
+   * - ``flow/``
+     - Flow settings and the floorplan, grid, pin, scan and clock scripts
+   * - ``scripts/``
+     - Technology derivation and the project's own checks
+   * - ``tools/``
+     - Everything that names the team's tools
+   * - ``tests/cases/``
+     - The project's own test inputs: RTL variants and the damage recipes of the own checks
+   * - ``signoff/``
+     - The sign-off configuration, the locked limits and the pending list
+   * - ``model/``
+     - Murphi models of the ring crossing and the dispatch and flush protocol
+   * - ``doc/``
+     - Specification, interface, floorplan, design review, integration notes
+   * - ``runs/``
+     - The run table, run records and the layout picture
+   * - ``eco/serialize/``
+     - Release 1.1: the RTL and testbench patches, the ECO scripts, its design file and make include
+   * - ``flow/compact/``
+     - Release 1.2: the derivative's flow settings, its floorplan, pin and grid scripts, their settings and its make include
+   * - ``flow/spares/``
+     - Release 1.3: the base's flow settings, the spare insertion script, its settings and its make include

@@ -63,3 +63,4 @@ spares_s3,6_final,5_route (ECO stage),19.8,0.0,5.3,26,0,,6042750,spares.rst
 spares_s4,6_final,5_route (ECO stage),32.4,0.0,8.3,18,0,,6042750 with the trial's settings,spares.rst
 spares_s5,6_final,5_route (ECO stage),39.3,0.0,7.3,11,0,,ea3ae77,spares.rst
 spares_s6,6_final,5_route (ECO stage),37.0,0.0,7.9,19,0,,ea3ae77 with the trial's settings,spares.rst
+release_1_3_spares,6_final,6_final (sign-off),42.2,0.0,7.3,11,0,5253.2,6707575,spares.rst
