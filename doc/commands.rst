@@ -49,7 +49,7 @@ tools that run each step are listed in ``tools/README.rst``.
      - Release 1.1's sign-off, then every own check on the ECO layout and the equivalence of its netlist (also part of ``make signoff``)
    * - ``make serialize-bench``
      - The 1.1 testbench in Verilator, its 12 runs and two own runs
-   * - ``make serialize-bench-poppy``
+   * - ``make serialize-bench-simulator``
      - The same runs in the simulator
    * - ``make serialize-control-zero``
      - The attempt to prove the ECO netlist with the control at 0 equal to the release's (outside CI)

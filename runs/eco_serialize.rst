@@ -271,7 +271,7 @@ control at 0 and 1,116 with it at 1. The testbench's own run record
 The attempt to prove the ECO netlist with the control held at 0 equal to the
 release's (``make serialize-control-zero``) holds the ring input idle, because
 register 1 changes the ring's answers whatever the control holds. It is
-**undecided**: eqcheck gave up after 701 s (exit 2, no run found on which the
+**undecided**: the equivalence checker gave up after 701 s (exit 2, no run found on which the
 designs part, 426 registers of the release netlist left unknown), with the core
 side's new response mask as the suspect, which only a ring access can reach.
 
@@ -285,7 +285,7 @@ and took 1,032 s of it.
 Not run
 -------
 
-- The 1.1 testbench in the simulator (Poppy), and at 6 or 7 decode lanes.
+- The 1.1 testbench in the simulator, and at 6 or 7 decode lanes.
   The simulator runs came later and passed all 14 runs (run record *Serialize
   testbench in the simulator*); the lane counts are still not run.
 - ``make check-gate-enables`` and ``make check-cases`` on the ECO layout.

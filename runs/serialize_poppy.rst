@@ -7,8 +7,8 @@ target), at commit c3ac3bd. The copy under ``build/serialize`` is made from
 ``eco/serialize/rtl.patch`` and ``eco/serialize/tb.patch``, and the run list
 is the one that ``make serialize-bench`` gives Verilator: the twelve runs of
 ``eco/serialize/design.json`` and the two own runs. Each run was judged by
-``scripts/bench_verdict.sh``. The simulator was Poppy 2026-12-14
-(3b6340a265dc), with seed 1, 4 threads and ``+period_ns=1.111``, in its
+``scripts/bench_verdict.sh``. The simulator (version 2026-12-14, see
+``tools/README.rst``) ran with seed 1, 4 threads and ``+period_ns=1.111``, in its
 default four-state mode. The cache was empty at the start, so the first run
 includes the compile.
 

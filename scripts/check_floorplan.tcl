@@ -374,7 +374,7 @@ if {[llength $ibuf] == 8 && [llength $ucode] == 4 && [llength $gct] == 4} {
 }
 
 # Macros and rows against the reference layout
-# laypnr cannot read a DEF into a second database, so the reference DEF is
+# The layout tool cannot read a DEF into a second database, so the reference DEF is
 # read as text: its units, die area, rows and the components whose master is
 # a block.
 set reference [expr {[info exists ::env(FLOORPLAN_CHECK_REFERENCE_DEF)] ? $::env(FLOORPLAN_CHECK_REFERENCE_DEF) : ""}]
