@@ -432,12 +432,14 @@ sim: bench-verilator bench-simulator
 # The checks of every landing. The technology and the macro views come
 # first; then the testbench under sign-off, the release's steps and the later
 # builds' steps (which share the serialize synthesis) run side by side, each
-# list in order. Every step runs, so that one failure does not hide the
+# list in order, and the base's floorplan check, which reads the release's
+# global placement, runs last. Every step runs, so that one failure does not hide the
 # others. A step that needs a failed one fails too.
 CI_FIRST := tech views
 CI_BENCH := signoff-bench
 CI_STEPS := synth check-reset-paths placed-check equivalence signoff-early floorplan-check
-CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early spares-floorplan-check
+CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early
+CI_LAST := spares-floorplan-check
 
 # $(1) list name, $(2) steps; each result goes to $(CI_DIR)/$(1).results
 define ci_lane
@@ -517,8 +519,9 @@ ci:
 	builds=$$!; \
 	$(call ci_lane,release,$(CI_STEPS)); \
 	wait $$builds; \
+	$(call ci_lane,last,$(CI_LAST)); \
 	wait $$bench; \
-	cat $(CI_DIR)/first.results $(CI_DIR)/release.results $(CI_DIR)/builds.results; \
+	cat $(CI_DIR)/first.results $(CI_DIR)/release.results $(CI_DIR)/builds.results $(CI_DIR)/last.results; \
 	passed=$$(cat $(CI_DIR)/*.results | grep -c '^passed: ' || true); \
 	failed=$$(cat $(CI_DIR)/*.results | grep -c '^FAILED: ' || true); \
 	if [ "$$(cat $(CI_DIR)/$(CI_BENCH).status 2>/dev/null)" = 0 ]; then \
@@ -527,7 +530,7 @@ ci:
 		failed=$$((failed + 1)); echo "FAILED: $(CI_BENCH), last lines of $(CI_DIR)/$(CI_BENCH).log:"; \
 		tail -30 $(CI_DIR)/$(CI_BENCH).log; \
 	fi; \
-	expected=$$(( $(words $(CI_FIRST) $(CI_STEPS) $(CI_BUILD_STEPS)) + 1 )); \
+	expected=$$(( $(words $(CI_FIRST) $(CI_STEPS) $(CI_BUILD_STEPS) $(CI_LAST)) + 1 )); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
 

@@ -103,8 +103,7 @@ all: spares
 
 # Own checks of the base: the floorplan check on its global placement
 # with the base's outline figures, then every check on its final layout
-SPR_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=spares DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
-	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
+SPR_FLOORPLAN_SETTINGS = FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=spares DESIGN_CONFIG=$(SPR_CONFIG_MK)'
 SPR_OWN_CHECKS = spare-map floorplan-check $(OWN_CHECKS) check-spares overflow-sites
 SPR_FINAL_GDS = $(SPR_RESULTS)/6_final.gds
 SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_final.v \
@@ -112,7 +111,8 @@ SPR_CHECK_VARS = CHECKS_DIR=$(SPR_DIR)/checks FINAL_NETLIST=$(SPR_RESULTS)/6_fin
 	FINAL_GDS=$(SPR_RESULTS)/6_final.gds SCAN_CHAINS=$(SPR_RESULTS)/scan_chains.tsv \
 	RESET_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SER_RTL_FILES)' \
 	GATE_SYNTH_NETLIST=$(SER_SYNTH_DIR)/banting_disp.v \
-	FLOORPLAN_CHECK_DESIGN=$(SPR_RESULTS)/3_3_place_gp.odb $(SPR_FLOORPLAN_SETTINGS) SPARE_MAP=$(SPARES_MAP)
+	FLOORPLAN_CHECK_DESIGN=$(SPR_RESULTS)/3_3_place_gp.odb $(SPR_FLOORPLAN_SETTINGS) SPARE_MAP=$(SPARES_MAP) \
+	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
 
 # Global-routing overflow places against the spare map, from the flow's last
 # congestion report before detailed routing
@@ -136,13 +136,14 @@ spares-signoff: $(SPR_RESULTS)/6_final.gds $(MACRO_VIEWS)
 	exit $$status
 
 # The floorplan check on the global placement, for CI, with a spare map of
-# the placement in the build folder
+# the placement in the build folder. Macros and rows are compared with the
+# release's global placement, which CI builds first.
 SPR_GP_MAP := $(SPR_DIR)/spare_map_gp.tsv
 
 spares-floorplan-check: $(SPR_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory spare-map SPARES_DEF=$(SPR_RESULTS)/3_3_place_gp.def SPARES_MAP=$(SPR_GP_MAP)
 	$(MAKE) --no-print-directory -o $< floorplan-check FLOORPLAN_CHECK_DESIGN=$< $(SPR_FLOORPLAN_SETTINGS) \
-		SPARE_MAP=$(SPR_GP_MAP)
+		SPARE_MAP=$(SPR_GP_MAP) FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/3_3_place_gp.def
 
 # Sign-off's early items on the global placement, for CI
 spares-early: $(SPR_RESULTS)/3_3_place_gp.odb $(MACRO_VIEWS)
