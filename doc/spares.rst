@@ -25,7 +25,8 @@ checks hold this:
   ``signoff/banting_disp_spares.toml``);
 - the floorplan check of the final layout compares every macro's place and
   orientation and every row with the same DEF, because ``[frozen]`` has no kind
-  for them (``FLOORPLAN_CHECK_REFERENCE_DEF``);
+  for them (``FLOORPLAN_CHECK_REFERENCE_DEF``), and CI makes the same
+  comparison on the global placement against the release's;
 - the hand-off compares the base's LEF abstract with release 1.0.1's
   (``make check-abstract-same``), allowing only the obstructions to shrink.
 
