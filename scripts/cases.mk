@@ -166,7 +166,7 @@ case-%: FORCE
 	rm -rf $$dir && mkdir -p $$dir; \
 	report() { printf '%-22s %s\n' $* "$$1" | tee $$dir/verdict.txt; }; \
 	if [ -z '$(expect.$*)' ]; then report "NOT RUN: no case of this name"; exit 1; fi; \
-	if ! ( $(damage.$*) ) >> $$dir/damage.log 2>&1; then \
+	if ! ( $(or $(damage.$*),false) ) >> $$dir/damage.log 2>&1; then \
 		report "NOT RUN: the damaged copy was not made, see $$dir/damage.log"; exit 1; \
 	fi; \
 	status=0; \
