@@ -7,7 +7,7 @@
 
 CASES_DIR := build/cases
 CASES := floorplan-check floorplan-check-final check-reset-paths check-scan check-idle-power check-clocks \
-	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count $(SPARES_CASES)
+	check-routing check-layers check-vt check-xcheck $(HANDOFF_CHECKS) lane-count
 
 # A build with a reference layout or a spare map also runs the cases of those
 # items
@@ -132,6 +132,7 @@ expect.check-abstract-same = ^FAIL: abstract against the reference: pin scan_en:
 
 # Spares of release 1.3, in a copy of the final DEF or of the spare map
 SPARES_CASES := check-spares-load check-spares-untied check-spares-branch check-spares-unmapped
+CASES += $(SPARES_CASES)
 
 check.check-spares-load = check-spares
 damage.check-spares-load = python3 $$case/gate_load.py $(SPARES_DEF) $$dir/6_final.def
