@@ -290,15 +290,34 @@ base's views to ``build/handoff_spares`` with the spare map (1,722 spares in
     shapes and layers of build/handoff/banting_disp.lef, with 0 allowed
     differences
 
+CI
+--
+
+CI now places the release, the compact derivative and the tape-out base. The
+later builds' steps run beside the release's after the technology and the
+macro views, and the base's floorplan check on its global placement runs
+last, because it compares macros and rows with the release's global
+placement. The first CI run on a clean clone failed that check, which then
+read release 1.0.1's final DEF that CI does not build, and took 1,027 s. With
+the release's global placement as the reference, ``.ci/run`` on a clean clone
+of 06950f5 with nothing else on the machine passed in 15 min 4 s::
+
+    passed: spares-early (265 s)
+    passed: spares-floorplan-check (7 s)
+    passed: signoff-bench (896 s from the start)
+    13 passed, 0 failed in 896 s
+
 What was not run
 ----------------
 
-- The 1.1 testbench at 6 or 7 decode lanes, and ``make check-cases`` as a
-  whole on this clone. The spares build's own cases (the four of
-  ``make check-spares``, the moved macro, the spare flop missing from the map
-  for the floorplan and scan checks, the moved abstract pin, the spare stage
-  and the overflow places) were run on the same layout in the working tree,
-  and each failed with its expected line.
+- The 1.1 testbench at 6 or 7 decode lanes.
+- ``make check-cases`` ran in the record's clone after the hand-off, at
+  c1c77c9, and all 19 cases on its list failed their check as they should
+  (3 min). The list then lacked the four cases of ``make check-spares``, which
+  it read before they were defined; that was fixed, and the four ran in the
+  same clone and failed as they should, as did the moved macro and the spare
+  flop missing from the map for the floorplan and scan checks, run with the
+  base's variables.
 - No chip-level use of the base's views, and no metal-only change on it.
 - The spare stage figures come from trial insertions with estimated wires,
   not from a routed change.
