@@ -502,6 +502,9 @@ include flow/spares/spares.mk
 include scripts/spares_checks.mk
 include scripts/spare_stage.mk
 
+# Release 1.3.1, the single_store control as a metal-only change on release 1.3
+include eco/single_store/single_store.mk
+
 # What the sign-off runs read, built before they start side by side
 signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(SPR_RESULTS)/6_final.gds \
 	$(MACRO_VIEWS) \

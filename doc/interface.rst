@@ -1940,3 +1940,70 @@ Where the write meets other events
        after the routine follow the value as stated above
    * - Write of the value it already holds
      - No effect on grouping
+
+Single-store control (release 1.3.1)
+------------------------------------
+
+This section applies to release 1.3.1 only. Releases 1.1, 1.2 and 1.3 have
+register 1 with bit 0 alone, as in `Serialize control (release 1.1)`_, and
+release 1.3.1 keeps everything in that section.
+
+Release 1.3.1 adds a second bring-up control to ring register 1. Its bit 1,
+``single_store``, limits every group that the former forms from the buffer to
+one store operation. It is meant for bring-up of the store queue, when the back
+end is to see at most one store per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - serialize
+     - 1: every group holds exactly one instruction
+   * - 1
+     - single_store
+     - 1: every group formed from the buffer holds at most one store operation
+   * - 15:2
+     -
+     - Read 0, writes ignored
+
+With ``single_store`` at 1 the store limit of `Group rules`_ is 1 instead of 2,
+and every other rule stays as it is. A store that would be the second store
+operation of a group is not taken into it, so the run stops before it and the
+store starts the next group. A cracked store with update gives one store
+operation and one fixed-point operation, so it counts once. The load and
+fixed-point limits, the branch and closing rules, the slots and the group record
+are unchanged. Example: ``stw``, ``addi``, ``stwu`` (cracked), ``addi`` give one
+group of ``stw`` and ``addi``, and the next group starts at ``stwu``.
+
+The control does not reach the microcode sequencer. A store multiple or string
+store routine still sends two accesses in each of its groups, whatever the
+value, because the sequencer forms its groups itself and never through the
+former's rules. A master that needs one store per cycle in a routine must not
+rely on this control. With both bits at 1, ``serialize`` decides: a group of one
+instruction holds at most one store operation anyway.
+
+A write to register 1 takes bits 0 and 1 of the write data (beat 2, bits 0 and
+1) together, and answers status 0 with zero data. A read answers status 0 with
+``serialize`` in data bit 0, ``single_store`` in data bit 1 and every other data
+bit 0. Releases 1.1 and 1.3 ignore bit 1 of a write. A master written for them
+must write register 1 with bit 1 meant, by reading the register, changing the
+bit it wants and writing the result back, or it sets ``single_store`` at random.
+
+``single_store`` follows every rule that `Serialize control (release 1.1)`_
+gives for ``serialize``:
+
+- A core reset clears it, and a ring reset alone keeps it.
+- Groups shown on the rename port after the edge R of a write's status-0
+  response header were formed with the new value, as were those after the
+  header of a read's status-0 response with the value that the read returns.
+  Earlier groups may have been formed with either value.
+- Where a write meets a core reset, a ring reset, an access in the first cycle
+  after a reset, a flush, a running routine or a write of the value it already
+  holds, the outcome is the one in the table of that section.
+
+A write that sets one bit and clears the other takes effect for both bits at
+the same edge.
