@@ -80,3 +80,93 @@ single-store-bench: $(SST_BENCH_DIR)/verilator/bench $(SST_BENCH_DIR)/plusargs.t
 	[ $$failed -eq 0 ]
 
 .PHONY: single-store-bench
+
+# Dry run: the patch from the fabric's cells by kind and place, checked by
+# simulation against the synthesis above, and the setup and hold it leaves at
+# both corners with the changed nets estimated from the placement. It changes
+# no layout.
+SST_LIBERTY = $(filter-out %fakeregfile_64x64.lib %fakeram_256x64.lib,$(SLOW_LIBS))
+SST_LEFS = $(PICTURE_LEFS)
+SST_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPR_CONFIG_MK) \
+	FLOW_VARIANT=single_store WORK_HOME=$(PNR_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(FLOW_TOOL)
+
+$(SST_ECO_DIR)/base_map.sha256: FORCE | $(SPR_RESULTS)/6_final.gds
+	$(call digest,$(SPR_RESULTS)/6_final.def $(SPR_RESULTS)/spare_plan.tsv scripts/spares.py,)
+
+$(SST_ECO_DIR)/base/spare_map.tsv: $(SST_ECO_DIR)/base_map.sha256
+	$(MAKE) --no-print-directory spare-map SPARES_HANDOFF_DIR=$(SST_ECO_DIR)/base
+
+$(SST_ECO_DIR)/timing.sha256: FORCE | $(SPR_RESULTS)/6_final.gds
+	$(call digest,$(SPR_RESULTS)/6_final.odb $(SPR_RESULTS)/6_final.spef constraints/func.sdc \
+		eco/single_store/timing_dump.tcl,$(FLOW_WORDS))
+
+$(SST_ECO_DIR)/timing_slow.tsv: $(SST_ECO_DIR)/timing.sha256
+	ODB_FILE=$(SPR_RESULTS)/6_final.odb SPEF_FILE=$(SPR_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(SLOW_LIBS)' OUT=$@ \
+		$(LAYOUT_SHELL) eco/single_store/timing_dump.tcl > $(SST_ECO_DIR)/timing.log 2>&1 \
+		|| { tail -20 $(SST_ECO_DIR)/timing.log; exit 1; }
+
+$(SST_ECO_DIR)/patch.sha256: FORCE | $(SST_SYNTH_DIR)/banting_disp.v $(SST_ECO_DIR)/base/spare_map.tsv \
+		$(SST_ECO_DIR)/timing_slow.tsv
+	$(call digest,$(SPR_RESULTS)/6_final.v $(SPR_RESULTS)/6_final.def $(SPR_RESULTS)/scan_chains.tsv \
+		$(SST_SYNTH_DIR)/banting_disp.v $(SST_ECO_DIR)/base/spare_map.tsv $(SST_ECO_DIR)/timing_slow.tsv \
+		eco/single_store/patch.py eco/serialize/netlist_sim.py,)
+
+$(SST_ECO_DIR)/edits.tcl: $(SST_ECO_DIR)/patch.sha256
+	python3 eco/single_store/patch.py --routed $(SPR_RESULTS)/6_final.v --synth $(SST_SYNTH_DIR)/banting_disp.v \
+		--liberty $(SST_LIBERTY) --def $(SPR_RESULTS)/6_final.def --spare-map $(SST_ECO_DIR)/base/spare_map.tsv \
+		--chains $(SPR_RESULTS)/scan_chains.tsv --timing $(SST_ECO_DIR)/timing_slow.tsv --out $(SST_ECO_DIR) \
+		> $(SST_ECO_DIR)/patch.log 2>&1 || { tail -20 $(SST_ECO_DIR)/patch.log; exit 1; }
+	tail -1 $(SST_ECO_DIR)/patch.txt
+
+# Setup and hold estimate at each corner, each in a session of its own
+$(SST_ECO_DIR)/estimate_%.log: $(SST_ECO_DIR)/edits.tcl eco/single_store/estimate.tcl
+	ODB_FILE=$(SPR_RESULTS)/6_final.odb SPEF_FILE=$(SPR_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
+		EDITS=$(SST_ECO_DIR)/edits.tcl CHANGED_NETS=$(SST_ECO_DIR)/changed_nets.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' CORNER=$* OUT_DIR=$(SST_ECO_DIR)/estimate \
+		$(LAYOUT_SHELL) eco/single_store/estimate.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+single-store-dry-run: $(SST_ECO_DIR)/estimate_slow.log $(SST_ECO_DIR)/estimate_fast.log
+	sed -n '/^gates by kind/,/total/p' $(SST_ECO_DIR)/patch.txt
+	grep -h '^before\|^after' $^
+
+.PHONY: single-store-dry-run
+
+# The layout change: the edits on release 1.3's final database, then only the
+# changed nets routed with every other net held, and their wiring spliced
+# into the edited DEF. The flow's last stages write the final views and GDS.
+$(SST_ECO_DIR)/edit.sha256: FORCE | $(SST_ECO_DIR)/edits.tcl
+	$(call digest,$(SPR_RESULTS)/6_final.odb $(SST_ECO_DIR)/edits.tcl $(SST_ECO_DIR)/changed_nets.txt \
+		eco/single_store/edit.tcl eco/single_store/route.tcl eco/single_store/splice.py eco/single_store/load.tcl,$(FLOW_WORDS))
+
+$(SST_RESULTS)/5_route.odb: $(SST_ECO_DIR)/edit.sha256
+	mkdir -p $(SST_RESULTS)
+	ECO_IN=$(SPR_RESULTS)/6_final.odb ECO_EDITS=$(SST_ECO_DIR)/edits.tcl CHANGED_NETS=$(SST_ECO_DIR)/changed_nets.txt \
+		DEF_OUT=$(SST_ECO_DIR)/edited.def ODB_OUT=$(SST_ECO_DIR)/edited.odb NETS_OUT=$(SST_ECO_DIR)/routed_nets.txt \
+		$(LAYOUT_SHELL) eco/single_store/edit.tcl > $(SST_ECO_DIR)/edit.log 2>&1 \
+		|| { tail -20 $(SST_ECO_DIR)/edit.log; exit 1; }
+	grep '^eco:' $(SST_ECO_DIR)/edit.log
+	LEFS='$(SST_LEFS)' DEF_IN=$(SST_ECO_DIR)/edited.def CHANGED_NETS=$(SST_ECO_DIR)/routed_nets.txt \
+		DEF_OUT=$(SST_ECO_DIR)/routed.def DRC_REPORT=$(SST_ECO_DIR)/route_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SHELL) eco/single_store/route.tcl > $(SST_ECO_DIR)/route.log 2>&1 \
+		|| { tail -20 $(SST_ECO_DIR)/route.log; exit 1; }
+	grep '^eco:\|Number of violations' $(SST_ECO_DIR)/route.log | tail -2
+	python3 eco/single_store/splice.py --edited $(SST_ECO_DIR)/edited.def --routed $(SST_ECO_DIR)/routed.def \
+		--nets $(SST_ECO_DIR)/routed_nets.txt --out $(SST_ECO_DIR)/spliced.def
+	LEFS='$(SST_LEFS)' DEF_IN=$(SST_ECO_DIR)/spliced.def ODB_OUT=$@ \
+		$(LAYOUT_SHELL) eco/single_store/load.tcl > $(SST_ECO_DIR)/load.log 2>&1 \
+		|| { tail -20 $(SST_ECO_DIR)/load.log; exit 1; }
+	cp $(SPR_RESULTS)/5_route.sdc $(SST_RESULTS)/5_route.sdc
+	cp $(SST_ECO_DIR)/scan_chains.tsv $(SST_RESULTS)/scan_chains.tsv
+
+$(SST_ECO_DIR)/final.sha256: FORCE | $(SST_RESULTS)/5_route.odb
+	$(call digest,$(SST_RESULTS)/5_route.odb $(SST_RESULTS)/5_route.sdc flow/config.mk $(SPR_CONFIG_MK),$(FLOW_WORDS))
+
+$(SST_RESULTS)/6_final.gds: $(SST_ECO_DIR)/final.sha256
+	$(SST_ORFS) do-finish do-gds
+
+single-store: $(SST_RESULTS)/6_final.gds
+
+.PHONY: single-store

@@ -1,0 +1,112 @@
+# Sign-off configuration of release 1.3.1, the single_store control as a
+# metal-only change on the routed layout of release 1.3: the RTL with both
+# patches, its testbench, and the ECO layout made from the spare cells
+include = "signoff/banting_disp.limits.toml"
+design = "eco/single_store/design.json"
+patience = 2
+
+[files]
+synth = "build/single_store/synth/banting_disp.v"
+def = "build/pnr/results/asap7/banting_disp/single_store/6_final.def"
+gds = "build/pnr/results/asap7/banting_disp/single_store/6_final.gds"
+
+# Only metal and via masks are made again: every cell, fill included, stays
+# where release 1.3 placed it, with its master. The top grid (M7 and V6)
+# carries the supply pins and is not touched, and the clock tree keeps its
+# cells, places and sinks, because the used spare flop was already hung on
+# the ring station's core-side branch when release 1.3 was built.
+[frozen]
+start = "build/pnr/results/asap7/banting_disp/spares/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M7", "V6"]
+reason = "metal-only change on the tape-out base: the base layers of release 1.3 are not remade, and the chip's abstract and supply pins stay as they are"
+
+# Goals set from the dry run's patch before the first layout: no cell added,
+# removed, resized or moved, and at most the 85 nets that the patch changes
+# routed again. Those are 37 new nets (the outputs of the 36 used gates that
+# are no cut, and of the control flop), 33 nets of release 1.3 that gain or
+# lose a pin (the 8 store flags, the 7 cut nets, the 8 nets into the replaced
+# inverters and NAND2, 8 ring station nets, and the scan input and enable at
+# the stitched flop), and the 15 tie nets of the clusters whose spares are
+# used.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 85
+
+# The reduced stack: the kit's technology without M8, M9, V7 and V8, made by
+# scripts/derive_tech.tcl
+[platform]
+lef = ["build/tech/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros: the kit's LEF and timing, with our own behavioural models, because the
+# kit's register file model has other ports. The Liberty views are the kit's
+# typical-only views without their power (scripts/macro_power_view.py, make
+# views), because sign-off adds [power] macro_mw to what a view states, and the
+# specification's 2 mW and 3 mW per macro are the whole macro power for IR.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins reach the flops directly, and both clocks are held by the tester around a reset change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req", "u_ring.core_ack"]
+reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_*", "u_ring.core_resp_data*"]
+reason = "command and response words held stable from before the request or acknowledge rises until the other side has taken them"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
