@@ -363,6 +363,7 @@ OWN_CHECK_PREFIX.release := REL
 OWN_CHECK_PREFIX.serialize := SER
 OWN_CHECK_PREFIX.compact := CMP
 OWN_CHECK_PREFIX.spares := SPR
+OWN_CHECK_PREFIX.single_store := SST
 
 # $(1) build, $(2) prefix
 define own_checks

@@ -748,3 +748,83 @@ The review also checked and found to close: utilization at global placement
 (about 52% without the spares), the die (21,191 um2 at 1.572), IR drop (spares
 draw almost no current), the idle figure, the SLVT share, the chain lengths,
 and the frozen ports, pins, pin order and outline.
+
+Review of the metal-only change (release 1.3.1)
+-----------------------------------------------
+
+Release 1.3.1 adds the ``single_store`` control on release 1.3's routed layout
+with spare cells alone (*Banting-disp specification*, Single-store control).
+A reviewer with no part in the plan, given the requirements, the plan and
+release 1.3's documents, RTL, configurations and run records, worked the
+change through the fabric as built before the ECO was scripted. The
+reviewer's figures were estimates from release 1.3's spare-stage figures and
+the fabric's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - One spare stage per cut net is not what the fabric gives. A cut keeps
+       the net's polarity, and every former spare but the buffer and XOR2
+       inverts, so each cut costs two stages, which leaves about 34 ps of the
+       loop's 74 ps at best and about 4 ps on a net of five loads.
+     - serious
+     - Each cut replaces the cut net's driver by a spare of the combined
+       function, the old driver left with its output open: an inverter
+       becomes an AOI21 or NAND2, a NAND2 an AOI21, a NOR2 an OAI21. No stage
+       is added on any loop path, and the cut is taken where the required time
+       is latest. Loop aim +20 ps at SS.
+     - The dry run's cut list and its estimate in the run record
+       *Single-store ECO* (+61.3 ps on the former's registers, estimate), and
+       sign-off's setup at SS on the ECO layout (+62.2 ps on the loop)
+   * - T2
+     - The former's fabric was sized by count, not by kind or place. It holds
+       no AND2 or OR2, and about 60 to 75 inverting gates would be needed
+       against its 48.
+     - serious
+     - A dry run counts gates by kind and region against the fabric before the
+       ECO is scripted, with the store terms on LVT grid and fill spares where
+       the former's SLVT ones run out, and with missing kinds made from others
+       with inputs joined. 45 spares do the change, 18 of them in the former's
+       clusters. Where the fabric could not hold a change, its limit would be
+       recorded and the change made with the fewest added cells.
+     - The dry run's table of gates by kind and region, and sign-off's
+       ``frozen`` figures on the ECO layout (0 cells added, removed, resized
+       or moved)
+   * - T3
+     - Releases 1.1 and 1.3 ignore bit 1 of a register 1 write, and the 1.1
+       testbench writes noise in bits 63:1, which would now set the control.
+       A master written to the 1.1 interface does the same.
+     - minor
+     - The testbench sends bit 1 as the model's value in every write and
+       checks both bits on reads, and the interface and integration notes say
+       that register 1 is written read, modify, write.
+     - The testbench's register map phase with both bits, and its write of
+       bit 0 alone after bit 1 was set
+   * - T4
+     - An incremental detailed route moves neighbours and clock trunks, while
+       hold at FF keeps +7.3 ps and the macro lead 42.8 to 49.1 ps, and the
+       control's 100 um run crosses the band under the microcode store.
+     - minor
+     - Only the changed nets are routed, with every other net held as special
+       wiring, on M2 to M6, and spliced into the edited DEF. ``[frozen]`` keeps
+       M7 and V6, set before the first run; the first layout still changed
+       them, because two changed nets had M7 wires, so the patch now leaves
+       out every net with wires on M7 or V6.
+     - Sign-off's ``frozen`` items (base layers, clock tree, M7, V6) and
+       ``nets_rerouted`` (85), hold at FF and the macro lead from the own
+       clock check, and the changed-mask list (M1 to M6, V1 to V5)
+
+The review also checked and found to close: the grouping rule against the
+former's RTL (a cracked store counts once, candidate 0 is never cut, so the
+former cannot stall, and with both bits at 1 ``serialize`` decides), the
+write, reset and clock of the new register as for ``serialize`` on the
+ring-core branch, no new clock-domain crossing, equivalence of a register
+kept under its spare name, the ``cells_*`` goals at 0 with ``base_layers``,
+and the scan stitch within ``clk``'s chains.

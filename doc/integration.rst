@@ -653,9 +653,10 @@ A later functional change on this base is made in the metal layers alone:
   gates and flops are mapped onto spares of the map within 15 um of the
   registers they serve. The class of change that the fabric allows is given
   in the base's document.
-- Only the routing layers change: V1 to V6 and M2 to M7, which are all that
-  signal routing uses. Every cell keeps its place, master and threshold, and
-  the layers up to M1 and V0, the power grid and the macros stay as they are.
+- Only the routing layers change: M1 (where the V1 vias land), V1 to V6 and
+  M2 to M7, which are all that signal routing uses. Every cell keeps its
+  place, master and threshold, and the layers below M1, V0, the power grid
+  and the macros stay as they are.
 - A used spare gate has its inputs taken off its cluster's tie net and joined
   to the patch's nets, and its output wired to its loads. Unused spares stay
   tied, with open outputs.
@@ -669,11 +670,46 @@ A later functional change on this base is made in the metal layers alone:
   ``scan_chains.tsv`` and the test patterns are written again. Spare flops
   have no reset, so a register that needs one is built with a gate on D.
 - The change is signed off with a ``[frozen]`` table against the base's final
-  DEF that keeps ports, pins, pin order, outline and placement, and with goals
-  of no cell added and none moved. Its wiring is routed incrementally on the
-  base's routed database, with every cell locked, as release 1.1's ECO was
-  (``eco/serialize/eco.tcl``).
+  DEF that keeps ports, pins, pin order, outline, base layers, clock tree and
+  the top grid's layers, and with goals of no cell added, removed, resized or
+  moved. Only the changed nets are routed, with every other net held, as
+  release 1.3.1 does (``eco/single_store/``).
 
 A change that needs more than the class allows, another cell kind or
 threshold, a new port or a moved macro is a base-layer change and a new
 release of the base.
+
+Release 1.3.1: the single-store control
+---------------------------------------
+
+Release 1.3.1 is release 1.3's layout with the ``single_store`` control, made
+with spare cells alone (*Banting-disp interface*, Single-store control). Every
+cell, fill included, has the place and master of release 1.3, so a chip that
+takes release 1.3 remakes only the masks that changed. The final GDS was
+compared with release 1.3's layer by layer (``make single-store-masks``,
+``build/handoff_single_store/changed_masks.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Masks
+     - Release 1.3.1 against release 1.3
+   * - M1 to M6, V1 to V5
+     - Changed, by the routing of 85 nets
+   * - M7, V6 and everything below M1
+     - The same
+
+The abstract in ``build/handoff_single_store/banting_disp.lef`` passes
+``make check-abstract-same`` against release 1.0.1's, and the netlist, timing
+views, SPEF and chain list replace release 1.3's. One core chain is one flop
+longer, with its output inversion flipped. The spare map of the hand-off
+lists the spares left for a later change, and names the 45 used ones in its
+comment lines.
+
+Register 1 now has two bits that act. A master written for releases 1.1 and
+1.3, which ignore bit 1, must write register 1 with bit 1 meant: it reads the
+register, changes the bit it wants and writes the result. A master that
+writes other than 0 in bit 1 without meaning it now limits every group to one
+store.
+

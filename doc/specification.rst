@@ -1005,6 +1005,109 @@ neighbour on the same clock net, ahead of that neighbour, so one chain grows by
 one flop and its output inversion flips. The ECO writes the new chain list.
 Behind a closed gate the flop costs no dynamic power when the block is idle.
 
+Single-store control (release 1.3.1)
+------------------------------------
+
+Release 1.3.1 adds a second bring-up control, ``single_store``, bit 1 of ring
+register 1 (*Banting-disp interface*, Single-store control). With it set, a
+group that the former forms from the buffer holds at most one store operation.
+The release is made on the routed layout of release 1.3, the tape-out base, in
+the metal layers alone: the change uses only cells of the spare fabric, and
+every cell keeps its place, so only metal and via masks are made again.
+
+The register is ``u_ring.single_store_q``, beside ``u_ring.serialize_q`` on the
+core side of the ring station, with the same clock, reset and write enable. A
+write takes bits 0 and 1 of the write data together, and a read of register 1
+returns the register in data bit 1. The store limit of the loop becomes::
+
+   stores_before[c] + store[c] <= (single_store ? 1 : 2)
+
+The control does not reach the microcode sequencer. A routine's groups are
+formed by the sequencer, which sends two accesses per group whatever the
+control holds, because its group shape is fixed by the routine and never
+passes through the former's rules. A master that must see one store per cycle
+during a store multiple has no help from this control. With both controls at
+1, ``serialize`` decides, since a group of one instruction holds at most one
+store operation anyway.
+
+The run with the control at 1 is the old run cut before the first store that
+follows another store. Written per candidate c, the run bit becomes::
+
+   in_run[c] & !(single_store & store[c] & (a store among candidates 0 to c-1))
+
+Only the first such candidate matters, because the run is a prefix. A cracked
+store with update has one store operation, so it counts once, and candidate 0
+is never cut, so the former cannot stall.
+
+The ECO
+~~~~~~~
+
+A synthesis of the changed RTL rebuilds the loop, so the patch is made from the
+routed netlist of release 1.3, as for release 1.1, but only from spares. We
+simulate the netlist with random register values, many stores and invalid
+slots, and compare every net with the loop's function. For each candidate c
+from 1 to 7 we then try each inverter, NAND2 and NOR2 output of the loop: a
+net takes the cut when forcing it low (or high) where candidate c's store
+follows an earlier store gives every register the changed RTL's next state on
+every case in which c is the first store to go. Of the nets that take the cut,
+the one with the latest required time at SS is chosen, less a cost for each
+load and for each gate that its form adds. A net with wires on M7 or V6 is
+left out, because those layers are frozen.
+
+The cut replaces the net's driver by a spare of the combined function, and
+the old driver stays with its output open, so no stage is added on any loop
+path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Driver of the cut net
+     - Spare in its place
+   * - Inverter, forced low
+     - AOI21 of the inverter's input, candidate c's store flag and H(c)
+   * - NAND2, forced low
+     - AOI21 of the two inputs and T(c) = H(c) with c's store
+   * - Inverter, forced high
+     - NAND2 of the inverter's input and the inverse of T(c)
+   * - NOR2, forced high
+     - OAI21 of the two inputs and the inverse of T(c)
+
+H(c) is the control and any store among candidates 0 to c-1. The synthesized
+count of two stores comes from a serial adder chain, up to 150 ps after the
+store flags, so H(c) is made from the store flags with a balanced tree of
+NOR2 and NAND2 gates, and the control's inverse, which is static, joins at the
+last gate. The store flags arrive at SS between 599 and 741 ps, and the cuts
+must settle by 741 to 1,011 ps.
+
+On the ring station's side, the register's next state is an AOI21 of a NAND2
+of the write enable and write data bit 1, a NAND2 of the write enable's
+inverse and the register, and the core reset's inverse. Read data bit 1 gains
+the register through an AOI21 and an inverter in front of its flop. The
+register's inverse runs about 100 um to the former through two spare BUFx2
+cells of the grid.
+
+The register is the spare flop of the grid cluster nearest to
+``u_ring.serialize_q`` that hangs on ``u_cg_ringcore``'s branch, so its clock
+needs no new wire. It is stitched in metal into the core chain of its nearest
+neighbour on the same clock net, ahead of that neighbour, and keeps its spare
+name, which sign-off's equivalence matches to ``u_ring.single_store_q``.
+
+Spares are chosen by kind and place: each cut takes the spare of its kind
+nearest to the cell it replaces, the former's SLVT spares first within 6 um,
+and every other gate moves, a few rounds over, to the free spare nearest to
+the mean place of its inputs and loads. A missing kind can be made from
+another spare with inputs joined (a NOR2 from an AOI21, a NAND2 from an OAI21,
+an inverter from a NAND2 or NOR2). The patch is checked by simulation against
+the synthesis of the changed RTL, register by register, before the layout is
+touched, and sign-off's equivalence item proves it.
+
+Routing touches only the changed nets. In a scratch session from the edited
+DEF every other net becomes special wiring, so that the router cannot move
+it, the changed nets are routed on M2 to M6, and their wiring is spliced into
+the edited DEF, whose every other net keeps release 1.3's wiring line for line.
+The *Single-store ECO* run record gives the figures.
+
 Verification
 ------------
 

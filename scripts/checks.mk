@@ -166,10 +166,11 @@ check-gate-enables: $(CELL_DIR)/models.f $(TB_DIR)/files.f
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_LIMIT_PS := 25000000
 XCHECK_THREADS := 4
+XCHECK_TB ?= tb/xcheck_tb.sv
 
 check-xcheck: $(CELL_DIR)/models.f $(FINAL_NETLIST)
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	{ cat $(CELL_DIR)/models.f; realpath models/*.sv $(FINAL_NETLIST); echo tb/xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+	{ cat $(CELL_DIR)/models.f; realpath models/*.sv $(FINAL_NETLIST); echo $(XCHECK_TB); } > $(XCHECK_DIR)/files.f
 	$(call simulate_four_state,$(XCHECK_DIR)/files.f,xcheck_tb,1,+period_ns=$(TB_PERIOD_NS),$(XCHECK_LIMIT_PS),\
 		$(XCHECK_DIR)/status.txt,$(XCHECK_THREADS)) > $(XCHECK_DIR)/run.log 2>&1 || true
 	{ if $(call reached_limit,$(XCHECK_DIR)/status.txt); then \

@@ -37,8 +37,12 @@ CONTROL_NAME = 'u_ring.single_store_q'
 FORMER_REACH_UM = 6.0
 BUFFER_SPACING_UM = 35.0
 LOAD_COST_PS = 8.0
-# a NAND2 cut takes its term through one more gate than an inverter cut
-NAND2_CUT_COST_PS = 40.0
+# Cut forms: the driver kind, and whether the cut net is forced low or high
+# where the store goes. The term of every form but an inverter's low cut
+# passes one gate more.
+FORMS = [('inv_and', 'INV'), ('nand2_and', 'NAND2'), ('inv_or', 'INV'), ('nor2_or', 'NOR2')]
+FORM_COST_PS = {'inv_and': 0.0, 'nand2_and': 40.0, 'inv_or': 30.0, 'nor2_or': 30.0}
+FROZEN_LAYER = re.compile(r'\bM7\b|VIA67')
 
 
 def fail(message):
@@ -310,7 +314,7 @@ def root(netlist, hits):
 
 # Loop cut points
 
-def find_loop(routed, synth, cone, seeds, timing):
+def find_loop(routed, synth, cone, seeds, timing, avoid):
     """Store flags, count terms and, for each candidate c, the net that takes
     the cut: forced low where c's store follows an earlier store, it gives
     every register the changed RTL's next state on the cases where c is the
@@ -365,34 +369,42 @@ def find_loop(routed, synth, cone, seeds, timing):
             fail(f'the stimulus gives no case in which candidate {c} is the first store to go')
         working = []
         for net in sorted(reach):
-            if net not in cone.gates or not cone.master(net).startswith(('INV', 'NAND2')) or net not in timing:
+            if net not in cone.gates or net not in timing:
                 continue
-            good = True
-            for design, kill, mask, wanted, changed in cases:
-                forced = cone.force(design.value, {net: design.value(net) & ~kill & MASK})
-                for name in changed:
-                    d_net = routed.cells[design.registers[name]][1]['D']
-                    if (forced.get(d_net, design.value(d_net)) ^ wanted[name]) & mask:
-                        good = False
+            master = cone.master(net)
+            driver_pins = routed.cells[cone.gates[net][2]][1]
+            kinds = [kind for kind, prefix in FORMS if master.startswith(prefix)]
+            if not kinds or net in avoid or any(driver_pins.get(pin) in avoid for pin in ('A', 'B')):
+                continue
+            for form in kinds:
+                level = 0 if form.endswith('_and') else 1
+                good = True
+                for design, kill, mask, wanted, changed in cases:
+                    value = design.value(net)
+                    forced = cone.force(design.value, {net: value & ~kill & MASK if level == 0 else value | kill})
+                    for name in changed:
+                        d_net = routed.cells[design.registers[name]][1]['D']
+                        if (forced.get(d_net, design.value(d_net)) ^ wanted[name]) & mask:
+                            good = False
+                            break
+                    if good:
+                        for d_net in forced:
+                            for name in by_d.get(d_net, []):
+                                if (forced[d_net] ^ wanted[name]) & mask:
+                                    good = False
+                    if not good:
                         break
                 if good:
-                    for d_net in forced:
-                        for name in by_d.get(d_net, []):
-                            if (forced[d_net] ^ wanted[name]) & mask:
-                                good = False
-                if not good:
-                    break
-            if good:
-                working.append(net)
+                    working.append((net, form))
         if not working:
-            fail(f'no inverter or NAND2 output in the fan-out of candidate {c} takes the cut')
-        # latest required time first, less a NOR2x1's cost per load
-        def score(net):
-            cost = LOAD_COST_PS * len(routed.sinks.get(net, []))
-            if cone.master(net).startswith('NAND2'):
-                cost += NAND2_CUT_COST_PS
-            return sum(timing[net]) - cost
-        working.sort(key=lambda net: (-score(net), cone.level[net], net))
+            fail(f'no inverter, NAND2 or NOR2 output in the fan-out of candidate {c} takes the cut')
+
+        # latest required time first, less a cost per load and per gate that
+        # the form adds to the term's path
+        def score(entry):
+            net, form = entry
+            return sum(timing[net]) - LOAD_COST_PS * len(routed.sinks.get(net, [])) - FORM_COST_PS[form]
+        working.sort(key=lambda entry: (-score(entry), cone.level[entry[0]], entry))
         cuts[c] = working[0]
         cuts[f'all{c}'] = working
     return stores, counts, cuts, len(differ)
@@ -420,6 +432,29 @@ def find_ring(routed, seed):
             fail(f'no net carries {name}')
         points[name] = hits
     return points
+
+
+def nets_on_frozen_layers(path):
+    """Nets whose wiring has a shape on M7 or a V6 via, which must not be
+    routed again."""
+    nets = set()
+    current = None
+    inside = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith('NETS '):
+                inside = True
+            elif line.startswith('END NETS'):
+                break
+            elif inside:
+                match = re.match(r'\s*-\s+(\S+)', line)
+                if match:
+                    current = match.group(1).replace('\\', '')
+                if FROZEN_LAYER.search(line):
+                    nets.add(current)
+    if not inside:
+        fail(f'{path} has no NETS section')
+    return nets
 
 
 def read_timing(path):
@@ -585,7 +620,7 @@ class Patch:
                              if pin in INPUTS[kind]}
 
 
-def build(routed, stores, counts, cuts, ring, spares, places, chains):
+def build(routed, stores, counts, cuts, ring, spares, places, chains, avoid):
     patch = Patch(routed, spares, places)
     registers = routed.registers()
 
@@ -614,6 +649,8 @@ def build(routed, stores, counts, cuts, ring, spares, places, chains):
         chain, position, clock, name = entry
         cell = registers.get(name.split('$')[0])
         if cell is None or routed.cells[cell][1].get('CLK') != flop_clock:
+            continue
+        if routed.cells[cell][1].get('SI') in avoid or routed.cells[cell][1].get('SE') in avoid:
             continue
         place = places[bare(cell)]
         distance = abs(place[0] - flop['x']) + abs(place[1] - flop['y'])
@@ -663,7 +700,7 @@ def build(routed, stores, counts, cuts, ring, spares, places, chains):
     patch.flop = (flop, {'D': next_state, 'SE': scan_enable, 'SI': scan_in, 'QN': control_n})
 
     # Control to the former through grid buffers, about every 35 um
-    former_points = [places[bare(routed.driver[cuts[c]][0])] for c in range(1, LANES)]
+    former_points = [places[bare(routed.driver[cuts[c][0]][0])] for c in range(1, LANES)]
     target = (sum(p[0] for p in former_points) / len(former_points),
               sum(p[1] for p in former_points) / len(former_points))
     length = abs(target[0] - flop['x']) + abs(target[1] - flop['y'])
@@ -675,19 +712,22 @@ def build(routed, stores, counts, cuts, ring, spares, places, chains):
         far = patch.gate('buf', [far], 'control_n_buffer', ('grid', 'fill'), anchor=waypoint)
         patch.static.add(far)
 
-    # An inverter cut becomes an AOI21 of the inverter's input, candidate c's
-    # store flag and H(c), the control and any store before c. A NAND2 cut
-    # becomes an AOI21 of the NAND2's inputs and T(c), H(c) and c's store.
+    # Cut forms, each in place of the cut net's driver, with H(c) the control
+    # and any store before c:
+    #   inverter, low:  AOI21 of candidate c's store flag, H(c) and the input
+    #   NAND2, low:     AOI21 of the two inputs and T(c), H(c) with c's store
+    #   inverter, high: NAND2 of the input and K(c), the inverse of T(c)
+    #   NOR2, high:     OAI21 of the two inputs and K(c)
     # Cuts and their H or T gates take spares first, next to the cells they
     # replace.
-    form = {c: 'inv' if routed.cells[routed.driver[cuts[c]][0]][0].startswith('INV') else 'nand2'
-            for c in range(1, LANES)}
+    form = {c: cuts[c][1] for c in range(1, LANES)}
+    cut_kind = {'inv_and': 'aoi21', 'nand2_and': 'aoi21', 'inv_or': 'nand2', 'nor2_or': 'oai21'}
     cut_spare, term_spare = {}, {}
     for c in range(1, LANES):
-        cell = routed.driver[cuts[c]][0]
-        cut_spare[c] = patch.take('aoi21', places[bare(cell)], LOGIC_REGIONS, prefer_former=True)
+        cell = routed.driver[cuts[c][0]][0]
+        cut_spare[c] = patch.take(cut_kind[form[c]], places[bare(cell)], LOGIC_REGIONS, prefer_former=True)
     for c in range(1, LANES):
-        kind = 'aoi21' if form[c] == 'inv' and c in (3, 4) else 'nor2'
+        kind = 'aoi21' if form[c] != 'nand2_and' and c in (3, 4) else 'nor2'
         term_spare[c] = patch.take(kind, (cut_spare[c]['x'], cut_spare[c]['y']), LOGIC_REGIONS, prefer_former=True)
 
     # No store among candidates 0 to c-1. The synthesized count of two
@@ -723,26 +763,35 @@ def build(routed, stores, counts, cuts, ring, spares, places, chains):
     }
     control = None
     for c in range(1, LANES):
-        net = cuts[c]
+        net = cuts[c][0]
         cell, pin = routed.driver[net]
         pins = routed.cells[cell][1]
-        if form[c] == 'inv':
-            if c in pairs:
-                term = patch.gate('aoi21', pairs[c]() + [far], f'any_before{c}', spare=term_spare[c])
-            else:
-                term = patch.gate('nor2', [far, single[c]()], f'any_before{c}', spare=term_spare[c])
-            inputs = [stores[c], term, pins['A']]
-        else:
+        if form[c] == 'nand2_and':
             if control is None:
                 control = patch.gate('inv', [far], 'control_far', anchor=target, prefer_former=True)
             gated = gate('nand2', [control, stores[c]], f'gated{c}')
             term = patch.gate('nor2', [gated, single[c]()], f'term{c}', spare=term_spare[c])
-            inputs = [pins['A'], pins['B'], term]
-        patch.gate('aoi21', inputs, f'cut{c}', output=net, spare=cut_spare[c])
+            patch.gate('aoi21', [pins['A'], pins['B'], term], f'cut{c}', output=net, spare=cut_spare[c])
+        else:
+            if c in pairs:
+                term = patch.gate('aoi21', pairs[c]() + [far], f'any_before{c}', spare=term_spare[c])
+            else:
+                term = patch.gate('nor2', [far, single[c]()], f'any_before{c}', spare=term_spare[c])
+            if form[c] == 'inv_and':
+                patch.gate('aoi21', [stores[c], term, pins['A']], f'cut{c}', output=net, spare=cut_spare[c])
+            else:
+                keep = gate('nand2', [stores[c], term], f'keep{c}')
+                if form[c] == 'inv_or':
+                    patch.gate('nand2', [pins['A'], keep], f'cut{c}', output=net, spare=cut_spare[c])
+                else:
+                    patch.gate('oai21', [pins['A'], pins['B'], keep], f'cut{c}', output=net, spare=cut_spare[c])
         patch.opened.append((cell, pin, net))
     patch.neighbour = (neighbour_entry, bare(neighbour))
     patch.refine()
     patch.finish()
+    frozen = sorted(net for net in patch.touched if net in avoid)
+    if frozen:
+        fail(f'the patch routes again nets with wiring on M7 or V6: {" ".join(frozen)}')
     return patch
 
 
@@ -849,9 +898,10 @@ def main():
         chains = [line.rstrip('\n').split('\t') for line in file if line.strip()]
 
     timing = read_timing(args.timing)
-    stores, counts, cuts, differ = find_loop(routed, synth, cone, (1, 2, 3), timing)
+    avoid = nets_on_frozen_layers(args.def_file)
+    stores, counts, cuts, differ = find_loop(routed, synth, cone, (1, 2, 3), timing, avoid)
     ring = find_ring(routed, seed=1)
-    patch = build(routed, stores, counts, cuts, ring, spares, places, chains)
+    patch = build(routed, stores, counts, cuts, ring, spares, places, chains, avoid)
 
     patched = Netlist(args.routed, library)
     apply(patched, patch)
@@ -864,13 +914,14 @@ def main():
         report.append(f'count of two stores up to candidate {c}: ' +
                       (f'{counts[c][0]}{"" if counts[c][1] else " (inverted)"}' if counts.get(c) else 'none, built'))
     for c in range(1, LANES):
-        cell = routed.driver[cuts[c]][0]
-        arrival, slack = timing[cuts[c]]
-        report.append(f'cut {c}: {cuts[c]}, driven by {routed.cells[cell][0]} {bare(cell)}, '
-                      f'{len(routed.sinks.get(cuts[c], []))} loads, logic level {cone.level[cuts[c]]}, '
+        net, form = cuts[c]
+        cell = routed.driver[net][0]
+        arrival, slack = timing[net]
+        report.append(f'cut {c}: {net} ({form}), driven by {routed.cells[cell][0]} {bare(cell)}, '
+                      f'{len(routed.sinks.get(net, []))} loads, logic level {cone.level[net]}, '
                       f'required {arrival + slack:.1f} ps at SS; {len(cuts["all" + str(c)])} nets take the cut: ' +
-                      ' '.join(f'{net} ({cone.master(net).split("_")[0]}, {sum(timing[net]):.0f} ps)'
-                               for net in cuts['all' + str(c)][:6]))
+                      ' '.join(f'{other} ({other_form}, {sum(timing[other]):.0f} ps)'
+                               for other, other_form in cuts['all' + str(c)][:6]))
     for name, hits in sorted(ring.items()):
         report.append(f'ring {name}: ' + (' '.join(f'{net}{"" if p else " (inverted)"}' for net, p in hits[:4]) or 'none'))
     report += ['', 'gates by kind and region, used of held']
@@ -915,6 +966,10 @@ def main():
             if chain_number == chain and int(chain_position) >= int(position):
                 chain_position = str(int(chain_position) + 1)
             file.write(f'{chain_number}\t{chain_position}\t{clock}\t{name}\n')
+    with open(os.path.join(args.out, 'spares_used.tsv'), 'w') as file:
+        file.write('instance\tmaster\tcluster\tregion\trole\n')
+        for spare, _, role in patch.gates + [(flop, None, 'control flop')]:
+            file.write(f'{spare["instance"]}\t{spare["master"]}\t{spare["cluster"]}\t{spare["region"]}\t{role}\n')
     touched = {net for net in patch.touched if not net.startswith("1'b")}
     with open(os.path.join(args.out, 'changed_nets.txt'), 'w') as file:
         file.write('\n'.join(sorted(touched)) + '\n')

@@ -170,3 +170,60 @@ $(SST_RESULTS)/6_final.gds: $(SST_ECO_DIR)/final.sha256
 single-store: $(SST_RESULTS)/6_final.gds
 
 .PHONY: single-store
+
+# The fabric left: the spare map without the used spares, which it names in
+# comment lines, and the registers below the reach class
+SST_SPARE_MAP := $(SST_ECO_DIR)/spare_map.tsv
+
+$(SST_SPARE_MAP): $(SST_RESULTS)/6_final.gds eco/single_store/fabric.py $(SST_ECO_DIR)/edits.tcl
+	python3 eco/single_store/fabric.py --def $(SST_RESULTS)/6_final.def --lef $(SPARES_LEFS) \
+		--map $(SST_ECO_DIR)/base/spare_map.tsv --used $(SST_ECO_DIR)/spares_used.tsv --out $@ \
+		--report $(SST_ECO_DIR)/fabric.txt
+
+single-store-fabric: $(SST_SPARE_MAP)
+	cat $(SST_ECO_DIR)/fabric.txt
+
+# Masks made again: the final GDS against release 1.3's, layer by layer
+single-store-masks: $(SST_RESULTS)/6_final.gds
+	$(PYTHON_EXE) eco/single_store/mask_diff.py --before $(SPR_RESULTS)/6_final.gds --after $< \
+		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(SST_ECO_DIR)/changed_masks.txt
+
+.PHONY: single-store-fabric single-store-masks
+
+# Own checks of the ECO layout, as for every build. The floorplan check of the
+# final layout compares macros and rows with release 1.0.1's final DEF, the
+# checks take the ECO's netlist, RTL and chain list, and the four-state run
+# takes the patched copy of its testbench, which also reads register 1.
+SST_OWN_CHECKS = single-store-fabric $(OWN_CHECKS) single-store-masks
+SST_FINAL_GDS = $(SST_RESULTS)/6_final.gds
+SST_CHECK_VARS = CHECKS_DIR=$(SST_DIR)/checks FINAL_NETLIST=$(SST_RESULTS)/6_final.v \
+	FINAL_ODB=$(SST_RESULTS)/6_final.odb FINAL_SPEF=$(SST_RESULTS)/6_final.spef \
+	FINAL_GDS=$(SST_RESULTS)/6_final.gds SCAN_CHAINS=$(SST_RESULTS)/scan_chains.tsv \
+	RESET_NETLIST=$(SST_SYNTH_DIR)/banting_disp.v GATE_RTL='$(SST_RTL_FILES)' \
+	GATE_SYNTH_NETLIST=$(SST_SYNTH_DIR)/banting_disp.v SPARE_MAP=$(SST_SPARE_MAP) \
+	FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=single_store DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
+	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def XCHECK_TB=$(SST_DIR)/tb/xcheck_tb.sv
+
+# Sign-off of banting_disp_single_store alone, then the own checks
+single-store-signoff: $(SST_RESULTS)/6_final.gds $(MACRO_VIEWS)
+	status=0; \
+	signoff run $(SST_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_single_store || status=1; \
+	$(MAKE) --no-print-directory own-checks-single_store || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO layout, with the spare map left, the changed
+# masks and the abstract compared with release 1.0.1's
+single-store-handoff: $(SST_RESULTS)/6_final.gds
+	@[ -f build/handoff/banting_disp.lef ] || { echo "FAIL: single-store-handoff: release 1.0.1's abstract is not built (make handoff-release)"; exit 1; }
+	$(MAKE) --no-print-directory -o $(SST_RESULTS)/6_final.gds handoff-release RESULTS=$(SST_RESULTS) \
+		HANDOFF_DIR=build/handoff_single_store HANDOFF_SIGNOFF=$(CI_DIR)/signoff_single_store
+	$(MAKE) --no-print-directory single-store-fabric single-store-masks
+	cp $(SST_SPARE_MAP) $(SST_ECO_DIR)/changed_masks.txt $(SST_ECO_DIR)/spares_used.tsv build/handoff_single_store/
+	cd build/handoff_single_store && find . -type f ! -path './logs/*' ! -name contents.tsv -printf '%P\t%s\n' | sort > contents.tsv
+	$(MAKE) --no-print-directory check-abstract-same ABSTRACT_REFERENCE=build/handoff/banting_disp.lef \
+		ABSTRACT_CANDIDATE=build/handoff_single_store/banting_disp.lef
+
+.PHONY: single-store-signoff single-store-handoff
+
+# make builds release 1.3.1 with the releases before it
+all: single-store
