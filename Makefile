@@ -246,7 +246,7 @@ endef
 
 # make handoff writes the views of both builds, release 1.0.1 in build/handoff
 # and the serialize ECO in build/handoff_serialize.
-handoff: handoff-release serialize-handoff compact-handoff spares-handoff
+handoff: handoff-release serialize-handoff compact-handoff spares-handoff single-store-handoff
 
 handoff-release: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
@@ -400,12 +400,13 @@ REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINA
 	RESET_NETLIST=$(SYNTH_DIR)/banting_disp.v GATE_RTL='$(RTL_FILES)' GATE_SYNTH_NETLIST=$(SYNTH_DIR)/banting_disp.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# make signoff signs off the four builds: release 1.0.1, the serialize ECO,
-# the compact derivative and the tape-out base. The layouts are brought up to date first, one
-# stage at a time, and the runs then go two side by side, since each takes
-# most of an hour on a few cores. Three side by side, beside CI, ran out of
-# memory (47 GB), and the kernel stopped one of them.
-SIGNOFF_BUILDS := signoff-release serialize-signoff compact-signoff spares-signoff
+# make signoff signs off the five builds: the single-store ECO, release
+# 1.0.1, the serialize ECO, the compact derivative and the tape-out base. The
+# layouts are brought up to date first, one stage at a time, and the runs then
+# go two side by side, since each takes most of an hour on a few cores. Three
+# side by side, beside CI, ran out of memory (47 GB), and the kernel stopped
+# one of them.
+SIGNOFF_BUILDS := single-store-signoff signoff-release serialize-signoff compact-signoff spares-signoff
 SIGNOFF_JOBS := 2
 
 signoff:
@@ -432,14 +433,15 @@ sim: bench-verilator bench-simulator
 
 # The checks of every landing. The technology and the macro views come
 # first; then the testbench under sign-off, the release's steps and the later
-# builds' steps (which share the serialize synthesis) run side by side, each
+# builds' steps (which share the serialize synthesis, and end with the
+# synthesis of the single-store RTL) run side by side, each
 # list in order, and the base's floorplan check, which reads the release's
 # global placement, runs last. Every step runs, so that one failure does not hide the
 # others. A step that needs a failed one fails too.
 CI_FIRST := tech views
 CI_BENCH := signoff-bench
 CI_STEPS := synth check-reset-paths placed-check equivalence signoff-early floorplan-check
-CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early
+CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early single-store-synth
 CI_LAST := spares-floorplan-check
 
 # $(1) list name, $(2) steps; each result goes to $(CI_DIR)/$(1).results
@@ -508,6 +510,7 @@ include eco/single_store/single_store.mk
 
 # What the sign-off runs read, built before they start side by side
 signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(SPR_RESULTS)/6_final.gds \
+	$(SST_RESULTS)/6_final.gds $(SST_DIR)/rtl.f \
 	$(MACRO_VIEWS) \
 	$(CELL_DIR)/models.f
 

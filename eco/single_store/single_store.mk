@@ -227,3 +227,10 @@ single-store-handoff: $(SST_RESULTS)/6_final.gds
 
 # make builds release 1.3.1 with the releases before it
 all: single-store
+
+# The changed nets over the ECO layout, for the run record
+single-store-picture: $(SST_RESULTS)/6_final.gds
+	python3 eco/single_store/nets_picture.py --def $(SST_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
+		--nets $(SST_ECO_DIR)/routed_nets.txt --used $(SST_ECO_DIR)/spares_used.tsv --png runs/single_store_nets.png
+
+.PHONY: single-store-picture
