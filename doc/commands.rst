@@ -12,13 +12,13 @@ tools that run each step are listed in ``tools/README.rst``.
    * - Command
      - What it does
    * - ``make ci``
-     - The test command of every landing (``.ci/run``): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the global placements of the release, the compact derivative and the tape-out base
+     - The test command of every landing (``.ci/run``): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the global placements of the release, the compact derivative and the tape-out base, and the synthesis of release 1.3.1's patched RTL
    * - ``make``
      - Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes
    * - ``make signoff``
-     - The whole sign-off run on the four final layouts, release 1.0.1, the serialize ECO, the compact derivative and the tape-out base, two at a time, each followed by the project's own checks (``SIGNOFF_FLAGS=--record`` records the figures)
+     - The whole sign-off run on the five final layouts, the single-store ECO, release 1.0.1, the serialize ECO, the compact derivative and the tape-out base, two at a time, each followed by the project's own checks (``SIGNOFF_FLAGS=--record`` records the figures)
    * - ``make handoff``
-     - The hand-off views in ``build/handoff``, those of release 1.1 in ``build/handoff_serialize`` and those of release 1.2 in ``build/handoff_compact`` and those of release 1.3 in ``build/handoff_spares`` with the spare map (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of ``make signoff`` (*Banting-disp integration notes*, Rebuilding the views)
+     - The hand-off views in ``build/handoff``, those of release 1.1 in ``build/handoff_serialize`` and those of release 1.2 in ``build/handoff_compact`` those of release 1.3 in ``build/handoff_spares`` with the spare map and those of release 1.3.1 in ``build/handoff_single_store`` with the spare map left and the changed masks (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of ``make signoff`` (*Banting-disp integration notes*, Rebuilding the views)
    * - ``make sim``
      - The testbench in Verilator and in the simulator
    * - ``make lane-count``
@@ -61,7 +61,7 @@ tools that run each step are listed in ``tools/README.rst``.
      - Release 1.2's hand-off views in ``build/handoff_compact`` (also part of ``make handoff``)
    * - ``make compact-picture``
      - Redraws ``runs/compact_layout.png`` from the derivative's final layout
-   * - ``make own-checks-release``, ``own-checks-serialize``, ``own-checks-compact``, ``own-checks-spares``
+   * - ``make own-checks-release``, ``own-checks-serialize``, ``own-checks-compact``, ``own-checks-spares``, ``own-checks-single_store``
      - Every own check on one build's final layout, with the build's own RTL, synthesis and netlists, results in ``build/checks`` and each build's ``checks`` folder (part of ``make signoff``)
    * - ``make spares``
      - Release 1.3: the tape-out base from the serialize RTL's synthesis to GDS, with the spare fabric (also part of ``make``)
@@ -77,6 +77,22 @@ tools that run each step are listed in ``tools/README.rst``.
      - The cost of one spare stage on the loop and flush compare paths at SS (estimate)
    * - ``make spares-picture``
      - Redraws ``runs/spares_layout.png`` from the base's final layout
+   * - ``make single-store``
+     - Release 1.3.1: the single-store ECO on release 1.3's routed layout, to GDS, with only the changed nets routed (also part of ``make``)
+   * - ``make single-store-dry-run``
+     - The patch from the spare fabric, its check against the synthesis of the changed RTL, the gates used by kind and region, and setup and hold at both corners with the changed nets estimated; no layout is changed
+   * - ``make single-store-signoff``
+     - Release 1.3.1's sign-off and its own checks, with the fabric left and the changed masks (also part of ``make signoff``)
+   * - ``make single-store-handoff``
+     - Release 1.3.1's hand-off views in ``build/handoff_single_store``, the spare map left, the used spares, the changed masks and the abstract compared with release 1.0.1's (also part of ``make handoff``)
+   * - ``make single-store-fabric``, ``make single-store-masks``
+     - The spares left and the registers below the reach class without the used spares, and the final GDS against release 1.3's layer by layer
+   * - ``make single-store-bench``
+     - The 1.3.1 testbench in Verilator, the runs of its design file and four own runs
+   * - ``make single-store-synth``
+     - The synthesis of the RTL with both patches, the equivalence reference of release 1.3.1 (also in CI)
+   * - ``make single-store-picture``
+     - Redraws ``runs/single_store_nets.png``, the changed nets over the die
    * - ``make prove-variants``
      - Each patched RTL copy in ``tests/cases/variants``, synthesized and checked for equivalence with the design (outside CI)
    * - ``make check-cases``

@@ -234,3 +234,6 @@ single-store-picture: $(SST_RESULTS)/6_final.gds
 		--nets $(SST_ECO_DIR)/routed_nets.txt --used $(SST_ECO_DIR)/spares_used.tsv --png runs/single_store_nets.png
 
 .PHONY: single-store-picture
+
+# Tool commands, after the folders and run lists they name
+include tools/single_store_tools.mk
