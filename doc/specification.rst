@@ -1157,6 +1157,21 @@ full group in every cycle of the window, and the latency figure must be at most
 design review*. The workload and rules runs are repeated on the RTL built with
 ``DECODE_LANES`` = 6 and 7.
 
+The testbench of release 1.3.1 (``eco/single_store/tb.patch``, after release
+1.1's) holds both bits of register 1 in the model and writes bit 1 as the
+model holds it in every write, with noise in bits 63:2 only, because release
+1.1's testbench wrote noise in bit 1. Its ``+test=single_store`` run, also part
+of the ring run, covers the register map with both bits, store-heavy traffic
+with the control set and cleared (every group from the buffer checked against
+the limit of one store), a write of bit 0 alone after bit 1 was set, both bits
+at 1, store multiple and string store routines with the control at 1 (their
+groups still carry two accesses), writes against flushes and running routines,
+and a core reset and a ring reset alone in traffic with the control set, with
+accesses in the first cycle after each. ``+test=workload +single_store`` gives
+4,593 operations per 1,000 cycles, which is recorded and not bound. The workload
+with both controls at 0 must still reach 5,000. The four-state run of the final
+netlist reads register 1 after the reset and at the end.
+
 The sign-off command judges the testbench on the RTL and netlists, equivalence,
 crossings, timing, layout, IR drop and DRC. Our own scripts cover what it does not
 measure:

@@ -64,3 +64,12 @@ spares_s4,6_final,5_route (ECO stage),32.4,0.0,8.3,18,0,,6042750 with the trial'
 spares_s5,6_final,5_route (ECO stage),39.3,0.0,7.3,11,0,,ea3ae77,spares.rst
 spares_s6,6_final,5_route (ECO stage),37.0,0.0,7.9,19,0,,ea3ae77 with the trial's settings,spares.rst
 release_1_3_spares,6_final,6_final (sign-off),42.2,0.0,7.3,11,0,5253.2,6707575,spares.rst
+single_store_d1,dry run,6_final with the edits (estimate),,,15.0,,,,patch.py before 120d4b9 (NOR2 cuts with the synthesized count),single_store.rst
+single_store_d2,dry run,6_final with the edits (estimate),-59.1,,15.0,,,,patch.py before 120d4b9 (terms from the store flags),single_store.rst
+single_store_d3,dry run,6_final with the edits (estimate),-25.6,,15.0,,,,patch.py before 120d4b9 (AOI21 cuts with the store flag),single_store.rst
+single_store_d4,dry run,6_final with the edits (estimate),-9.4,,15.0,,,,patch.py before 120d4b9 (a NAND2 cut for candidate 5),single_store.rst
+single_store_d5,dry run,6_final with the edits (estimate),0.2,,15.0,,,,patch.py before 120d4b9 (trunk cluster and 6 um SLVT reach),single_store.rst
+single_store_d6,dry run,6_final with the edits (estimate),12.4,,15.0,,,,120d4b9,single_store.rst
+single_store_d7,dry run,6_final with the edits (estimate),37.9,,15.0,,,,df08ed5,single_store.rst
+single_store_l1,6_final,6_final (sign-off frozen and equivalence only),,,,,,,120d4b9,single_store.rst
+single_store_l2,6_final,6_final (sign-off slack),41.3,0.0,7.3,,0,,df08ed5,single_store.rst
