@@ -175,18 +175,34 @@ single-store: $(SST_RESULTS)/6_final.gds
 # comment lines, and the registers below the reach class
 SST_SPARE_MAP := $(SST_ECO_DIR)/spare_map.tsv
 
-$(SST_SPARE_MAP): $(SST_RESULTS)/6_final.gds eco/single_store/fabric.py $(SST_ECO_DIR)/edits.tcl
-	python3 eco/single_store/fabric.py --def $(SST_RESULTS)/6_final.def --lef $(SPARES_LEFS) \
-		--map $(SST_ECO_DIR)/base/spare_map.tsv --used $(SST_ECO_DIR)/spares_used.tsv --out $@ \
-		--report $(SST_ECO_DIR)/fabric.txt
+SST_USED ?= $(SST_ECO_DIR)/spares_used.tsv
+SST_FABRIC_OUT ?= $(SST_SPARE_MAP)
 
-single-store-fabric: $(SST_SPARE_MAP)
-	cat $(SST_ECO_DIR)/fabric.txt
+$(SST_SPARE_MAP): $(SST_RESULTS)/6_final.gds eco/single_store/fabric.py $(SST_ECO_DIR)/edits.tcl
+	$(MAKE) --no-print-directory single-store-fabric
+
+single-store-fabric: $(SST_RESULTS)/6_final.gds $(SST_ECO_DIR)/edits.tcl
+	python3 eco/single_store/fabric.py --def $(SST_RESULTS)/6_final.def --lef $(SPARES_LEFS) \
+		--map $(SST_ECO_DIR)/base/spare_map.tsv --used $(SST_USED) --out $(SST_FABRIC_OUT) \
+		--report $(SST_FABRIC_OUT).txt
 
 # Masks made again: the final GDS against release 1.3's, layer by layer
+SST_MASKS_AFTER ?= $(SST_RESULTS)/6_final.gds
+SST_MASKS_OUT ?= $(SST_ECO_DIR)/changed_masks.txt
+
 single-store-masks: $(SST_RESULTS)/6_final.gds
-	$(PYTHON_EXE) eco/single_store/mask_diff.py --before $(SPR_RESULTS)/6_final.gds --after $< \
-		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(SST_ECO_DIR)/changed_masks.txt
+	$(PYTHON_EXE) eco/single_store/mask_diff.py --before $(SPR_RESULTS)/6_final.gds --after $(SST_MASKS_AFTER) \
+		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(SST_MASKS_OUT)
+
+# Their cases for make check-cases: a library cell moved by one step in a copy
+# of the final GDS, and a used spare that the map does not hold
+damage.single-store-masks = $(PYTHON_EXE) $$case/move_cell.py $(SST_RESULTS)/6_final.gds $$dir/6_final.gds
+args.single-store-masks = SST_MASKS_AFTER=$$dir/6_final.gds SST_MASKS_OUT=$$dir/changed_masks.txt
+expect.single-store-masks = ^FAIL: mask diff: the base layers differ
+damage.single-store-fabric = awk -f $$case/unmapped_used.awk $(SST_ECO_DIR)/spares_used.tsv > $$dir/spares_used.tsv
+args.single-store-fabric = SST_USED=$$dir/spares_used.tsv SST_FABRIC_OUT=$$dir/spare_map.tsv
+expect.single-store-fabric = ^FAIL: single-store fabric: used spares not in the spare map
+CASES += single-store-masks single-store-fabric
 
 .PHONY: single-store-fabric single-store-masks
 
@@ -218,7 +234,8 @@ single-store-handoff: $(SST_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -o $(SST_RESULTS)/6_final.gds handoff-release RESULTS=$(SST_RESULTS) \
 		HANDOFF_DIR=build/handoff_single_store HANDOFF_SIGNOFF=$(CI_DIR)/signoff_single_store
 	$(MAKE) --no-print-directory single-store-fabric single-store-masks
-	cp $(SST_SPARE_MAP) $(SST_ECO_DIR)/changed_masks.txt $(SST_ECO_DIR)/spares_used.tsv build/handoff_single_store/
+	cp $(SST_SPARE_MAP) $(SST_SPARE_MAP).txt $(SST_ECO_DIR)/changed_masks.txt $(SST_ECO_DIR)/spares_used.tsv \
+		build/handoff_single_store/
 	cd build/handoff_single_store && find . -type f ! -path './logs/*' ! -name contents.tsv -printf '%P\t%s\n' | sort > contents.tsv
 	$(MAKE) --no-print-directory check-abstract-same ABSTRACT_REFERENCE=build/handoff/banting_disp.lef \
 		ABSTRACT_CANDIDATE=build/handoff_single_store/banting_disp.lef
