@@ -276,6 +276,15 @@ A change beyond that, a change that needs another cell kind or Vt, or one
 that adds a port, is a base-layer change. The integration notes describe how
 such a change is made and what it leaves as it is.
 
+The first such change, release 1.3.1 (*Banting-disp specification*,
+Single-store control), showed what these counts leave out. A cut keeps its
+net's polarity while nearly every spare inverts, so a cut replaces the net's
+driver rather than adding a stage. The former holds only 4 AOI21 and 8 NOR2,
+which the change needed most, and two of its four SLVT clusters stand 6 to 26
+um from the store flags. The change took 18 of the former's SLVT cells and 11
+LVT gates from clusters up to 15 um away. Its run record *Single-store ECO*
+lists the fabric left.
+
 Timing, power and routing
 -------------------------
 
