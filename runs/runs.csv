@@ -73,3 +73,4 @@ single_store_d6,dry run,6_final with the edits (estimate),12.4,,15.0,,,,120d4b9,
 single_store_d7,dry run,6_final with the edits (estimate),37.9,,15.0,,,,df08ed5,single_store.rst
 single_store_l1,6_final,6_final (sign-off frozen and equivalence only),,,,,,,120d4b9,single_store.rst
 single_store_l2,6_final,6_final (sign-off slack),41.3,0.0,7.3,,0,,df08ed5,single_store.rst
+release_1_3_1_single_store,6_final,6_final (sign-off),41.3,0.0,7.3,0 on the changed nets,0,5253.2,3af8311,single_store.rst

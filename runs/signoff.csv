@@ -53,6 +53,24 @@ banting_disp_serialize,setup_slack_ns,0.015528
 banting_disp_serialize,synth_cells,29218
 banting_disp_serialize,timed_endpoints,26706
 banting_disp_serialize,wire_length_um,350917
+banting_disp_single_store,bench_latency_cycles,6
+banting_disp_single_store,bench_measure_end_ns,4809
+banting_disp_single_store,bench_measure_start_ns,365
+banting_disp_single_store,bench_ops_per_kcycle,5000
+banting_disp_single_store,cell_area_um2,5253.22
+banting_disp_single_store,core_area_um2,19919.2
+banting_disp_single_store,die_area_um2,21190.6
+banting_disp_single_store,die_aspect,1.57209
+banting_disp_single_store,excepted_endpoints,1236
+banting_disp_single_store,exceptions,8
+banting_disp_single_store,hold_slack_ns,0.007268
+banting_disp_single_store,max_delays_ns,11.111
+banting_disp_single_store,period_ns,1.111
+banting_disp_single_store,power_mw,50.9683
+banting_disp_single_store,setup_slack_ns,0.041272
+banting_disp_single_store,synth_cells,28987
+banting_disp_single_store,timed_endpoints,26710
+banting_disp_single_store,wire_length_um,348715
 banting_disp_spares,bench_latency_cycles,6
 banting_disp_spares,bench_measure_end_ns,4809
 banting_disp_spares,bench_measure_start_ns,365

@@ -269,6 +269,45 @@ The changed nets (red) run from the ring station's cluster on the west side
 along the band under the microcode row to the former in the middle of the
 die; the used spares are blue.
 
+The recorded run
+----------------
+
+A clean clone at 3af8311 ran ``make signoff SIGNOFF_FLAGS=--record``. It
+built all five layouts from the committed files and gave the final DEF
+digests 209ca675d5a9 (1.0.1), 8f1861e0d201 (1.1), f091bec91613 (1.2) and
+69de3552508b (1.3), those of their own records, and 9056469d1b58 for release
+1.3.1. It then signed off the builds two at a time. Make's order put release
+1.0.1 and the compact derivative first, then the tape-out base and this
+build, then the serialize ECO.
+
+``banting_disp_single_store`` gave SIGNOFF OPEN: 28 checks pass, and the one
+open item is the router rule ``tool:`` row (DRT-0233), as for every build.
+From its report:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed (ports, pins, pin_order, outline,
+                      base_layers, clock_tree, layer/M7, layer/V6: 0 changes)
+   PASS  goals        cells_added 0, cells_removed 0, cells_resized 0,
+                      cells_moved 0 (at most 0), nets_rerouted 85 (at most 85)
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        setup +41.3 ps at SS, hold +7.3 ps at FF, +15.5 ps at SS
+   PASS  ir           VDD 2.79 %, VSS 2.69 % (estimate, typical-only macro views)
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     lines 100 %, branches 100 %
+   PASS  mutants      27 of 30 caught, control 17 of 20
+   PASS  gatesim      every run on both netlists from four starts
+   PASS  drc, lvs
+   OPEN  routing      rules: DRT-0233 (tool)
+
+Its own checks all passed (12 in 208 s): the fabric left, floorplan against
+release 1.0.1 (macros and rows the same), reset paths, layers, router rules (0
+markers), clocks (port skew 7.9 ps at SS and 11.1 ps at FF, macro lead 42.8
+to 49.1 ps at FF), the shift through all 16 chains with the stitched flop,
+idle power 5.5%, SLVT 8.6%, gate enables, the four-state run with its reads
+of register 1, and the changed masks. The other four builds gave the same
+verdicts and own-check results as in their own records.
+
 The fabric left
 ---------------
 

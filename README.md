@@ -10,7 +10,7 @@ store is patched over the register ring. A 64-group completion table takes eight
 finish reports per cycle, commits in order and takes flushes. The block is laid
 out flat on ASAP7 with M8 and M9 removed and is timed at 900 MHz at SS.
 
-![Routed layout of release 1.3, the tape-out base](runs/spares_layout.png)
+![Routed layout of release 1.3, the tape-out base, whose cells and places release 1.3.1 keeps](runs/spares_layout.png)
 
 No build is **signed off**. Every build gives SIGNOFF OPEN, with the router rule
 item alone open, because sign-off's router checker stops on the derived
@@ -26,6 +26,7 @@ no marker.
 | 1.1 | e59496b | The serialize control (ring register 1) as an ECO on 1.0.1's routed layout | `runs/eco_serialize.rst` | SIGNOFF OPEN (router rules, tool) |
 | 1.2 | 62c87fb | The compact derivative: 1.1's function on a 17,075 um2 die | `runs/compact.rst` | SIGNOFF OPEN (router rules, tool) |
 | 1.3 | 6707575 | The tape-out base: 1.1's function from synthesis at 1.0.1's outline, drop-in for its abstract, with spare cells for metal-only changes | `runs/spares.rst` | SIGNOFF OPEN (router rules, tool) |
+| 1.3.1 | 3af8311 | The single_store control (ring register 1, bit 1) as a metal-only change on 1.3's routed layout, with 45 spare cells | `runs/single_store.rst` | SIGNOFF OPEN (router rules, tool) |
 
 The documents describe each build: *Banting-disp specification* and
 *Banting-disp interface* the function, *Banting-disp floorplan* the
@@ -36,32 +37,32 @@ chip needs from each.
 ## Targets and measured results
 
 The figures come from `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-at 6707575, which built all four layouts and gave releases 1.0.1, 1.1 and 1.2
-the final DEFs and figures of their own records (`runs/spares.rst`, The
-recorded run, and `runs/signoff.csv`). Own checks are those that `make
-signoff` runs on each final layout. Figures that rest on the macros'
-typical-only views are estimates.
+at 3af8311, which built all five layouts and gave releases 1.0.1 to 1.3 the
+final DEFs and figures of their own records (`runs/single_store.rst` and
+`runs/signoff.csv`). Own checks are those that `make signoff` runs on each
+final layout. Figures that rest on the macros' typical-only views are
+estimates.
 
-| Target | Limit | 1.0.1 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.111 ns, uncertainty 33 ps | +33.9 ps | +15.5 ps | +33.0 ps | +42.2 ps |
-| Hold at FF, SS | uncertainty 8 ps | +7.2, +26.1 ps | +7.3, +26.1 ps | +6.4, +20.6 ps | +7.3, +15.5 ps |
-| Ring clock, scan shift | 100 MHz | met | met | met | met |
-| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | met | met | met | met |
-| Throughput, latency | one 5-operation group per cycle, at most 10 cycles | 5,000 per 1,000 cycles, 6 | 5,000, 6 | 5,000, 6 | 5,000, 6 |
-| Outline | about 1.6:1, long edges N and S, die at most 21,400 um2 (17,100 for 1.2) | 21,191 um2, 1.572, 52.1% | same | 17,075 um2, 1.572, 65.1% | 21,191 um2, 1.572, 52.0% with the spares apart |
-| Static IR drop (estimate) | 3% per rail | 2.78%, 2.71% | 2.78%, 2.71% | 2.90%, 2.88% | 2.79%, 2.69% |
-| Idle power, standard cells | 15% of full load | 5.7% | 5.7% | 5.6% | 5.5%, spares counted |
-| Vt mix | SLVT at most 25% | 6.2% | 6.3% | 6.5% | 8.6% |
-| Scan | 16 chains under 500 flops that shift | met | met | met | met, 147 spare flops outside the chains |
-| Port skew at SS, FF | 30 ps | 7.7, 13.0 ps | 7.7, 12.9 ps | 11.1, 8.8 ps | 8.0, 11.1 ps |
-| Macro clock lead at FF | 40 to 50 ps | 40.9 to 50.1 ps | 40.9 to 50.1 ps | 41.4 to 50.4 ps | 42.8 to 49.1 ps |
-| Global routing overflow | none | 4 edges | 4 edges | 56 edges | 11 edges |
-| DRC, LVS, no shape on M8, M9, V7, V8 | pass | pass | pass | pass | pass |
-| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
-| Drop-in for 1.0.1 | ports, pins, pin order, outline, macros, rows, abstract | not applicable | ports to outline and every start cell kept | not a drop-in | ports, pins, pin order, outline, macros, rows and abstract the same |
-| Spare reach | 20 gates and 2 flops within 15 um of every register | not applicable | not applicable | not applicable | met (1,722 spares in 135 clusters) |
-| Router rules | no marker | open (tool); own check 0 markers | same | same | same |
+| Target | Limit | 1.0.1 | 1.1 | 1.2 | 1.3 | 1.3.1 |
+|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C | 1.111 ns, uncertainty 33 ps | +33.9 ps | +15.5 ps | +33.0 ps | +42.2 ps | +41.3 ps (loop +62.2 ps) |
+| Hold at FF, SS | uncertainty 8 ps | +7.2, +26.1 ps | +7.3, +26.1 ps | +6.4, +20.6 ps | +7.3, +15.5 ps | +7.3, +15.5 ps |
+| Ring clock, scan shift | 100 MHz | met | met | met | met | met |
+| Port budgets | fetch 500, finish and flush 555, rename 445, commit 500 ps, ring 40% | met | met | met | met | met |
+| Throughput, latency | one 5-operation group per cycle, at most 10 cycles | 5,000 per 1,000 cycles, 6 | 5,000, 6 | 5,000, 6 | 5,000, 6 | 5,000, 6 (4,593 with the control at 1) |
+| Outline | about 1.6:1, long edges N and S, die at most 21,400 um2 (17,100 for 1.2) | 21,191 um2, 1.572, 52.1% | same | 17,075 um2, 1.572, 65.1% | 21,191 um2, 1.572, 52.0% with the spares apart | as 1.3 |
+| Static IR drop (estimate) | 3% per rail | 2.78%, 2.71% | 2.78%, 2.71% | 2.90%, 2.88% | 2.79%, 2.69% | 2.79%, 2.69% |
+| Idle power, standard cells | 15% of full load | 5.7% | 5.7% | 5.6% | 5.5%, spares counted | 5.5%, spares counted |
+| Vt mix | SLVT at most 25% | 6.2% | 6.3% | 6.5% | 8.6% | 8.6% |
+| Scan | 16 chains under 500 flops that shift | met | met | met | met, 147 spare flops outside the chains | met, the used spare flop in a chain, 146 spare flops outside |
+| Port skew at SS, FF | 30 ps | 7.7, 13.0 ps | 7.7, 12.9 ps | 11.1, 8.8 ps | 8.0, 11.1 ps | 7.9, 11.1 ps |
+| Macro clock lead at FF | 40 to 50 ps | 40.9 to 50.1 ps | 40.9 to 50.1 ps | 41.4 to 50.4 ps | 42.8 to 49.1 ps | 42.8 to 49.1 ps |
+| Global routing overflow | none | 4 edges | 4 edges | 56 edges | 11 edges | 1.3's wiring kept; 0 on the 85 changed nets |
+| DRC, LVS, no shape on M8, M9, V7, V8 | pass | pass | pass | pass | pass | pass |
+| Testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
+| Drop-in for 1.0.1 | ports, pins, pin order, outline, macros, rows, abstract | not applicable | ports to outline and every start cell kept | not a drop-in | ports, pins, pin order, outline, macros, rows and abstract the same | as 1.3; cells, places, base layers, clock tree, M7 and V6 of 1.3 kept |
+| Spare reach | 20 gates and 2 flops within 15 um of every register | not applicable | not applicable | not applicable | met (1,722 spares in 135 clusters) | 1,677 spares left, 41 registers below the class |
+| Router rules | no marker | open (tool); own check 0 markers | same | same | same | same |
 
 ## Open items
 
@@ -80,6 +81,10 @@ typical-only views are estimates.
   but not at SS (64.5 to 83.8 ps in release 1.3), since every delay of the
   tree scales alike. Release 1.2's lead at FF is 0.4 ps over the window at one
   macro, and its IR drop leaves the chip's grid 0.7 mV of the 3%.
+- Release 1.3.1 used 45 spares; with them taken out, 41 registers between the
+  ring station and the former fall below the reach class, and the former's
+  fabric is short of AOI21 and NOR2 for a further change there
+  (`runs/single_store.rst`). Its loop lost 7.6 ps (+69.8 to +62.2 ps).
 - Six mutants survive sign-off's draw (`runs/mutants.rst`). The control-at-0
   proof of release 1.1 and the proof of the new flush compare gave no answer
   in time; the testbench stands for both.
@@ -93,9 +98,9 @@ versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan check. CI places the release, the compact derivative and the tape-out base to global placement |
+| `make ci` | The test command of every landing (`.ci/run`): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan check. CI places the release, the compact derivative and the tape-out base to global placement. For release 1.3.1 it applies both patches and synthesizes the RTL; the layout, the dry run, sign-off and own checks of that build are left to `make signoff`. A clean clone of bf701b8 passed in 13 min 33 s with nothing else running |
 | `make` | Every build from the committed files to the GDS |
-| `make signoff` | Sign-off of the four builds, two at a time, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | Sign-off of the five builds, two at a time, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` records the figures); about three hours |
 | `make handoff` | The hand-off views of every build, each in its own folder |
 | `make check-cases` | Each own check on a damaged copy of its input |
 
