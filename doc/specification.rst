@@ -1085,11 +1085,11 @@ of the write enable and write data bit 1, a NAND2 of the write enable's
 inverse and the register, and the core reset's inverse. Read data bit 1 gains
 the register through an AOI21 and an inverter in front of its flop. The
 register's inverse runs about 100 um to the former through two spare BUFx2
-cells of the grid.
+cells of a grid and a fill cluster.
 
-The register is the spare flop of the grid cluster nearest to
-``u_ring.serialize_q`` that hangs on ``u_cg_ringcore``'s branch, so its clock
-needs no new wire. It is stitched in metal into the core chain of its nearest
+The register is the spare flop nearest to ``u_ring.serialize_q`` among those
+that hang on ``u_cg_ringcore``'s branch (one of a pin channel's cluster), so
+its clock needs no new wire. It is stitched in metal into the core chain of its nearest
 neighbour on the same clock net, ahead of that neighbour, and keeps its spare
 name, which sign-off's equivalence matches to ``u_ring.single_store_q``.
 
