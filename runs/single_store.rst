@@ -305,8 +305,12 @@ release 1.0.1 (macros and rows the same), reset paths, layers, router rules (0
 markers), clocks (port skew 7.9 ps at SS and 11.1 ps at FF, macro lead 42.8
 to 49.1 ps at FF), the shift through all 16 chains with the stitched flop,
 idle power 5.5%, SLVT 8.6%, gate enables, the four-state run with its reads
-of register 1, and the changed masks. The other four builds gave the same
-verdicts and own-check results as in their own records.
+of register 1, and the changed masks. The other four builds gave SIGNOFF
+OPEN with the same router rule row alone and passed all their own checks, as
+in their own records. The command exited 0 after 170 minutes. The five parts
+of ``make handoff`` then ran in the same clone, each as soon as its build's
+sign-off had ended, and every abstract comparison and view check passed;
+release 1.3.1's abstract matches release 1.0.1's with 0 allowed differences.
 
 The fabric left
 ---------------
