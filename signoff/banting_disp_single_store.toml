@@ -99,8 +99,14 @@ reason = "four-phase request and acknowledge levels of the ring station, each th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cmd_*", "u_ring.core_resp_data*"]
+from = ["u_ring.cmd_write", "u_ring.cmd_space", "u_ring.cmd_addr", "u_ring.cmd_wdata", "u_ring.core_resp_data*"]
 reason = "command and response words held stable from before the request or acknowledge rises until the other side has taken them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.cmd_valid"]
+to = ["u_ring.core_cmd_valid"]
+reason = "the command's valid bit is not held with the request: the ring side clears it at any ring_clk edge at which it sees a core reset. The core side samples it raw once, at the clk edge after the request leaves its two-flop synchronizer, so at most three clk periods after the ring_clk edge that raised the request. With four or more clk periods in a ring_clk period (nine at 900 MHz, ten at 1 GHz) the sample comes before the next ring_clk edge and is stable. Near the three clk edges per period that the interface allows, the sample can meet that edge, and either value is safe: the access is answered with status 1, with the write done or not, and core_cmd_valid is a register that is read only at the next clk edge, so a metastable value has a full clk cycle to settle"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
