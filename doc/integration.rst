@@ -361,8 +361,9 @@ microcode store has no reset and keeps its contents.
 
 A ring reset drops the frame in progress, and the ring side takes beats again
 from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The beat
-count restarts at the first valid beat after the release, so ``ring_rst_n``
-must be released only while the ring is quiet between frames. Requests for the
+count restarts at the first beat taken, so the ring carries no beat from the
+release to the fifth edge, and ``ring_rst_n`` must be released only while the
+ring is quiet between frames. Requests for the
 core while it is in reset are answered with status 1. A write answered that way
 may have been done, so the ring master reads it back.
 

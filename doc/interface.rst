@@ -248,7 +248,8 @@ operations. The block holds a credit count that is 8 after reset. Sending a grou
 takes a credit, and each cycle with ``rename_credit`` high returns one, so at
 most 8 groups are ever outstanding at rename. Rename must return one credit for
 every group that appears on its port, including a group that it drops because of
-a flush. It must never return more credits than groups it has received.
+a flush. Rename returns a group's credit at the earliest in the cycle after the
+group is on its port, and never more credits than groups it has received.
 
 A tag has 7 bits. Bits 5:0 are the group's completion table entry, and bit 6
 changes each time the entries wrap around. Tags are given out in order, 0, 1,
@@ -260,7 +261,9 @@ Latency
 ~~~~~~~
 
 With an empty buffer, credits, free entries and no flush, an instruction that is
-transferred in cycle 0 reaches the rename port in cycle 6. The limit is 10.
+transferred in cycle 0 reaches the rename port in cycle 6, or in cycle 7 when
+its slot is at or beyond ``DECODE_LANES`` and only invalid slots come before it
+in its fetch group. The limit is 10.
 Throughput is one group of up to 5 operations per cycle.
 
 Operation format
@@ -453,7 +456,8 @@ In the table, G, F, C and S stand for the GPR, FPR, CR and special files, and
 ``G:RA|0`` is valid only when RA is not 0. A dash is a specifier that is not
 valid. The flags column names the flags that the instruction sets: ``rc`` is
 ``instr[0]``, ``rc=1`` is always 1, ``oe`` is ``instr[10]``, ``lk`` is ``instr[0]``
-and ``aa`` is ``instr[1]``. Every flag not named is 0. ``bo`` is BO for ``bc``,
+and ``aa`` is ``instr[1]``. Every flag not named is 0. Where the mem column is
+empty, and in a func FF operation, size, algebraic and reverse are 0. ``bo`` is BO for ``bc``,
 ``bclr`` and ``bcctr`` and 0 otherwise (``b`` has no BO field). U marks an update form, which is normally
 predecoded as cracked.
 
@@ -1477,7 +1481,7 @@ lk, aa and bo are 0. The register numbers and the remaining fields are:
      - imm = D (``instr[15:0]``) for lmw, stmw and line 0, and 0 for the string instructions. offset and bytes 0
    * - Access k
      - (R + k) mod 32
-     - temporary
+     - The temporary field of the access's own template (T1, T2 or T3)
      - 0
      - (R + k) mod 32
      - imm 0, offset = 4k, bytes = n mod 4 on the last access of lswi and stswi, else 0
@@ -1524,8 +1528,10 @@ slot twice has the effect of once.
 The oldest group commits when every slot that holds an operation is finished.
 At most one group commits per cycle, in tag order. It appears on the commit port
 with ``commit_valid`` for one cycle, at the earliest three cycles after the
-cycle in which its last finish report arrived. Its entry is free for a new group
-from the cycle after that.
+cycle in which its last finish report arrived. Its entry can be given out
+again in the cycle in which the group is on the commit port, so the entry's next
+group is on the rename port two cycles after the commit at the earliest (tag 64
+in cycle c + 2 when tag 0 commits in cycle c).
 
 Group record
 ~~~~~~~~~~~~
@@ -1690,7 +1696,7 @@ Where requests meet
    * - Flush of the tag on the commit port in the same cycle
      - The commit stands and every group in flight is discarded (see `Flush`_)
    * - Dispatch and commit of one entry
-     - Cannot meet: an entry freed by a commit is given out again one cycle after it leaves the commit port at the earliest
+     - Cannot meet: an entry can be given out again in the cycle in which its group is on the commit port, and its next group is on the rename port two cycles after that commit at the earliest
    * - Flush in the cycle of a fetch transfer
      - The transfer completes on the port and its instructions are dropped
    * - Buffer write and read of one entry
@@ -1753,17 +1759,23 @@ rest 0), and read data in beats 2 to 5 (0 for a write or an error).
 A request whose station field equals ``ring_station_id`` (and whose bit 10 is 0)
 is for this station. It is taken off the ring and answered. Every other frame is
 passed on unchanged. A passed beat leaves on ``ring_out`` two ``ring_clk`` cycles
-after it arrives, or later when it has to wait behind a response. The station
-sends a response only between passed frames, when no passed beats are waiting,
-and passes the beats that arrive meanwhile in order afterwards. The ring master
-keeps one access open at a time. An access is open from its header until its
-response starts, so a request header that arrives in the cycle a response starts
-is still dropped.
+after it arrives, or later when it has to wait behind a response. A response's
+header leaves on ``ring_out`` only in a cycle in which no passed beat is due to
+leave (one waiting, or one that arrived two cycles before), and never between two
+beats of a passed frame. Beats that arrive meanwhile are passed in order
+afterwards. The ring master keeps one access open at a time. An access is open
+until the edge that loads its response's header onto ``ring_out``, so a request
+header that arrives two or more cycles before that header leaves is dropped, and
+a later one is taken.
 
 When the ring side sees the core reset (see `Resets and modes`_) as a request
 completes, the status is 1 even if the address is bad. A core reset that the ring
 side comes to see after the core side has answered but before the response starts
-turns the response into status 1 with zero data.
+turns the response into status 1 with zero data. A request completes at the
+``ring_clk`` edge after the one that samples its last beat, and its response
+starts at the edge that loads its header onto ``ring_out``. A view of the core
+reset at any edge from the first through the second gives status 1, and for a
+bad address only at the first.
 
 Microcode address ``a`` (beat 1, bits 9:0) is template ``a mod 4`` of line
 ``a / 4``. A write stores the 64-bit data, and a read returns it. The store is
@@ -1815,7 +1827,9 @@ after the release at the latest. The microcode store keeps its contents. The rin
 side keeps passing frames, and while it sees the core reset it answers requests
 for this station with status 1. An access that was open when the ring side came
 to see the core reset is answered with status 1 and is not repeated after the
-reset, however short the reset. A write answered so may have been done, so the
+reset, however short the reset. A bad-address access whose request completed
+before the ring side saw the reset keeps status 2, even while its response waits
+behind passed frames. A write answered so may have been done, so the
 master reads it back.
 
 The crossing needs ``clk`` running for a ring access to complete, which it is in
@@ -1831,7 +1845,7 @@ beat it takes is the one present at that edge, and beats before it are dropped.
 A ring master that sends a request in the first cycle after the reset ends sends
 its header there. A cancelled write is not done unless the core side had already
 done it whole. The core domain keeps dispatching. The beat count restarts at the
-first valid beat after the reset is released.
+first beat taken, so the ring carries no beat from the release to the fifth edge.
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both are 1,
 both clocks run at 100 MHz, every clock gate is open and the scan registers
