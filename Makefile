@@ -248,7 +248,8 @@ endef
 
 # make handoff writes the views of every build, release 1.0.1 in
 # build/handoff and each other build in a folder of its own.
-handoff: handoff-release serialize-handoff compact-handoff spares-handoff single-store-handoff grade-handoff
+handoff: handoff-release serialize-handoff compact-handoff spares-handoff single-store-handoff grade-handoff \
+	early-report-handoff grade-early-report-handoff
 
 handoff-release: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_ir.py check $(HANDOFF_SIGNOFF) $(RESULTS)/6_final.def
@@ -402,13 +403,15 @@ REL_CHECK_VARS = CHECKS_DIR=build/checks FINAL_NETLIST=$(RESULTS)/6_final.v FINA
 	RESET_NETLIST=$(SYNTH_DIR)/banting_disp.v GATE_RTL='$(RTL_FILES)' GATE_SYNTH_NETLIST=$(SYNTH_DIR)/banting_disp.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# make signoff signs off the six builds: the 1 GHz grade, the single-store
-# ECO, release 1.0.1, the serialize ECO, the compact derivative and the
-# tape-out base. The layouts are brought up to date first, one stage at a
+# make signoff signs off the eight builds: the early-report ECOs on the 1 GHz
+# grade and on release 1.3.1, the 1 GHz grade, the single-store ECO, release
+# 1.0.1, the serialize ECO, the compact derivative and the tape-out base. The
+# layouts are brought up to date first, one stage at a
 # time, and the runs then go two side by side, since each takes most of an
 # hour on a few cores. Three side by side, beside CI, ran out of memory
 # (47 GB), and the kernel stopped one of them.
-SIGNOFF_BUILDS := grade-signoff single-store-signoff signoff-release serialize-signoff compact-signoff spares-signoff
+SIGNOFF_BUILDS := grade-early-report-signoff early-report-signoff grade-signoff single-store-signoff signoff-release \
+	serialize-signoff compact-signoff spares-signoff
 SIGNOFF_JOBS := 2
 
 signoff:
@@ -444,7 +447,7 @@ sim: bench-verilator bench-simulator
 CI_FIRST := tech views
 CI_BENCH := signoff-bench
 CI_STEPS := synth check-reset-paths placed-check equivalence signoff-early floorplan-check
-CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early single-store-synth grade-early
+CI_BUILD_STEPS := compact-early compact-floorplan-check spares-early single-store-synth grade-early early-report-synth
 CI_LAST := spares-floorplan-check grade-floorplan-check
 
 # $(1) list name, $(2) steps; each result goes to $(CI_DIR)/$(1).results
@@ -516,9 +519,13 @@ include grade/grade.mk
 include tools/grade_tools.mk
 include grade/lockstep.mk
 
+# Releases 1.3.2 and 1.4.1, the completion table's early reports, on both layouts
+include eco/early_report/early_report.mk
+
 # What the sign-off runs read, built before they start side by side
 signoff-inputs: $(RESULTS)/6_final.gds $(SER_RESULTS)/6_final.gds $(CMP_RESULTS)/6_final.gds $(SPR_RESULTS)/6_final.gds \
 	$(SST_RESULTS)/6_final.gds $(SST_DIR)/rtl.f $(GRD_RESULTS)/6_final.gds $(GRD_DIR)/rtl.f \
+	$(ERP_RESULTS)/6_final.gds $(ERP_DIR)/rtl.f $(ERG_RESULTS)/6_final.gds $(ERG_DIR)/rtl.f \
 	$(MACRO_VIEWS) \
 	$(CELL_DIR)/models.f
 
