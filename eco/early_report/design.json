@@ -69,7 +69,6 @@
       "+test=resets",
       "+test=ucode",
       "+test=ring",
-      "+test=early_finish",
       "+test=random +seed=1"
     ]
   },

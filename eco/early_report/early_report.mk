@@ -162,6 +162,14 @@ grade-early-report: $(ERG_RESULTS)/6_final.gds
 
 .PHONY: early-report grade-early-report
 
+# Spare maps of the ECO layouts, which use no spare: release 1.3.1's fabric
+# left, and the grade's fabric from its plan
+ERG_SPARE_MAP := $(ERG_DIR)/spare_map.tsv
+
+$(ERG_SPARE_MAP): $(ERG_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory spare-map SPARES_DEF=$(ERG_RESULTS)/6_final.def \
+		SPARES_PLAN=$(ERG_RESULTS)/spare_plan.tsv SPARES_MAP=$@
+
 # Own checks of the ECO layouts, as for every build
 OWN_CHECK_PREFIX.early_report := ERP
 OWN_CHECK_PREFIX.grade_early_report := ERG
@@ -171,28 +179,29 @@ ERP_CHECK_VARS = CHECKS_DIR=$(ERP_DIR)/checks FINAL_NETLIST=$(ERP_RESULTS)/6_fin
 	FINAL_ODB=$(ERP_RESULTS)/6_final.odb FINAL_SPEF=$(ERP_RESULTS)/6_final.spef \
 	FINAL_GDS=$(ERP_RESULTS)/6_final.gds SCAN_CHAINS=$(ERP_RESULTS)/scan_chains.tsv \
 	RESET_NETLIST=$(ERP_SYNTH_DIR)/banting_disp.v GATE_RTL='$(ERP_RTL_FILES)' \
-	GATE_SYNTH_NETLIST=$(ERP_SYNTH_DIR)/banting_disp.v \
+	GATE_SYNTH_NETLIST=$(ERP_SYNTH_DIR)/banting_disp.v SPARE_MAP=$(SST_SPARE_MAP) \
 	FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=early_report DESIGN_CONFIG=$(SPR_CONFIG_MK)' \
 	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def XCHECK_TB=$(ERP_DIR)/tb/xcheck_tb.sv
-ERG_OWN_CHECKS = $(OWN_CHECKS)
+ERG_OWN_CHECKS = $(OWN_CHECKS) grade-early-report-lockstep
 ERG_FINAL_GDS = $(ERG_RESULTS)/6_final.gds
 ERG_CHECK_VARS = CHECKS_DIR=$(ERG_DIR)/checks FINAL_NETLIST=$(ERG_RESULTS)/6_final.v \
 	FINAL_ODB=$(ERG_RESULTS)/6_final.odb FINAL_SPEF=$(ERG_RESULTS)/6_final.spef \
 	FINAL_GDS=$(ERG_RESULTS)/6_final.gds SCAN_CHAINS=$(ERG_RESULTS)/scan_chains.tsv \
 	RESET_NETLIST=$(ERG_SYNTH_DIR)/banting_disp.v GATE_RTL='$(ERG_RTL_FILES)' \
-	GATE_SYNTH_NETLIST=$(ERG_SYNTH_DIR)/banting_disp.v \
+	GATE_SYNTH_NETLIST=$(ERG_SYNTH_DIR)/banting_disp.v SPARE_MAP=$(ERG_SPARE_MAP) \
 	CHECK_SDC=constraints/func_1ghz.sdc TB_PERIOD_NS=1.0 XCHECK_TB=$(ERP_DIR)/tb/xcheck_tb.sv \
 	FLOORPLAN_CHECK_FLOW='FLOW_VARIANT=grade_early_report DESIGN_CONFIG=$(GRD_CONFIG_MK)' \
 	FLOORPLAN_CHECK_REFERENCE_DEF=$(RESULTS)/6_final.def
 
 # Sign-off of each ECO layout alone, then its own checks
-early-report-signoff: $(ERP_RESULTS)/6_final.gds $(ERP_DIR)/rtl.f $(MACRO_VIEWS)
+early-report-signoff: $(ERP_RESULTS)/6_final.gds $(ERP_DIR)/rtl.f $(SST_SPARE_MAP) $(MACRO_VIEWS)
 	status=0; \
 	signoff run $(ERP_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_early_report || status=1; \
 	$(MAKE) --no-print-directory own-checks-early_report || status=1; \
 	exit $$status
 
-grade-early-report-signoff: $(ERG_RESULTS)/6_final.gds $(ERG_DIR)/rtl.f $(ERP_DIR)/rtl.f $(MACRO_VIEWS)
+grade-early-report-signoff: $(ERG_RESULTS)/6_final.gds $(ERG_DIR)/rtl.f $(ERP_DIR)/rtl.f $(ERG_SPARE_MAP) \
+		$(MACRO_VIEWS)
 	status=0; \
 	signoff run $(ERG_CONFIG) $(SIGNOFF_FLAGS) --out $(CI_DIR)/signoff_grade_early_report || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade_early_report || status=1; \
@@ -207,7 +216,7 @@ all: early-report grade-early-report
 # file and the control runs of release 1.3.1 at 8 lanes, and the new test and
 # the workload at 6 lanes
 ERP_BENCH_DIR := $(ERP_DIR)/bench
-ERP_OWN_RUNS := +test=single_store,+test=workload +single_store,+test=serialize,+test=workload +serialize
+ERP_OWN_RUNS := +test=single_store,+test=workload +single_store,+test=serialize,+test=workload +serialize,+test=early_finish
 ERP_LANE_RUNS := +test=early_finish,+test=workload
 
 $(ERP_BENCH_DIR)/lanes8/bench: $(ERP_DIR)/rtl.f $(TB_DIR)/files.f
@@ -268,3 +277,43 @@ grade-early-report-handoff: $(ERG_RESULTS)/6_final.gds
 		$(addprefix build/handoff_grade_early_report/banting_disp_func_,slow.sdc fast.sdc slow.lib fast.lib)'
 
 .PHONY: early-report-handoff grade-early-report-handoff
+
+# Every run again with a check bound into the completion table: a commit
+# uses the read of its own entry, made after the cycle of its record's write.
+# Its case runs the new test on release 1.3.1's RTL, where the check fails.
+ERP_CHECK_RTL ?= $(ERP_RTL_FILES)
+ERP_CHECK_DIR ?= $(ERP_BENCH_DIR)/record_check
+ERP_CHECK_RUNS ?= $(ERP_BENCH_DIR)/plusargs.txt
+
+early-report-record-check: $(ERP_DIR)/rtl.f $(TB_DIR)/files.f $(ERP_BENCH_DIR)/plusargs.txt
+	mkdir -p $(ERP_CHECK_DIR)
+	$(TB_VERILATOR) --top-module banting_disp_tb $(TB_DIR)/kit_cells_lvt.v models/*.sv $(ERP_CHECK_RTL) \
+		eco/early_report/record_check.sv $(ERP_TB_FILES) --Mdir $(ERP_CHECK_DIR) -o bench \
+		> $(ERP_CHECK_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(ERP_CHECK_DIR)/build.log; exit 1; }
+	@failed=0; number=0; \
+	while read -r plusargs; do \
+		number=$$((number + 1)); \
+		$(ERP_CHECK_DIR)/bench $$plusargs +period_ns=$(TB_PERIOD_NS) > $(ERP_CHECK_DIR)/run_$$number.log 2>&1 || true; \
+		if grep -m 1 'FAIL: record check' $(ERP_CHECK_DIR)/run_$$number.log; then \
+			failed=$$((failed + 1)); \
+		elif ! scripts/bench_verdict.sh $(ERP_CHECK_DIR)/run_$$number.log "$$plusargs" > /dev/null; then \
+			failed=$$((failed + 1)); echo "FAIL: record check: $$plusargs did not pass, $(ERP_CHECK_DIR)/run_$$number.log"; \
+		fi; \
+	done < $(ERP_CHECK_RUNS); \
+	echo "record check: $$number runs, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+damage.early-report-record-check = echo '+test=early_finish' > $$dir/runs.txt
+args.early-report-record-check = ERP_CHECK_RTL='$(SST_RTL_FILES)' ERP_CHECK_DIR=$$dir/bench ERP_CHECK_RUNS=$$dir/runs.txt
+expect.early-report-record-check = FAIL: record check: commit of entry [0-9]+ uses a read made in the cycle
+CASES += early-report-record-check
+
+.PHONY: early-report-record-check
+
+# Release 1.4.1's RTL against release 1.3.2's, cycle for cycle at every port,
+# with the grade's assertions, as release 1.4's lockstep against release 1.3.1
+grade-early-report-lockstep: $(ERP_DIR)/rtl.f $(ERG_DIR)/rtl.f
+	$(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(ERG_DIR)/lockstep LOCKSTEP_REF_RTL='$(ERP_RTL_FILES)' \
+		LOCKSTEP_RTL='$(ERG_RTL_FILES)'
+
+.PHONY: grade-early-report-lockstep

@@ -72,7 +72,6 @@ foreach inst $eco_insts {
     error "eco: [$inst getName] has no placed neighbour"
   }
 }
-global_connect
 
 # Only the new cells are legalized.
 set locked {}
@@ -109,6 +108,10 @@ puts $file [join [lsort $changed] "\n"]
 close $file
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+# A database read from DEF has no connection rules, so the fill cells would
+# stay off the supplies
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 write_db $::env(ECO_OUT)

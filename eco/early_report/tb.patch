@@ -286,7 +286,19 @@ diff -ruN a/tb/bench_harness.sv b/tb/bench_harness.sv
    // ---------------------------------------------------------------------------
    initial begin
      bench_progress = 0;
-@@ -3577,6 +3820,7 @@
+@@ -3568,7 +3811,10 @@
+       "latency":  test_latency();
+       "rules":    test_rules();
+       "flush":    test_flush();
+-      "commit":   test_commit();
++      "commit":   begin
++        test_commit();
++        test_early_finish();
++      end
+       "credits":  test_credits();
+       "full":     test_full();
+       "idle":     test_idle();
+@@ -3577,6 +3823,7 @@
        "ring":     test_ring();
        "serialize", "single_store": ;
        "random":   test_random();
