@@ -12,13 +12,13 @@ tools that run each step are listed in ``tools/README.rst``.
    * - Command
      - What it does
    * - ``make ci``
-     - The test command of every landing (``.ci/run``): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the global placements of the release, the compact derivative, the tape-out base and the 1 GHz grade, and the synthesis of release 1.3.1's patched RTL
+     - The test command of every landing (``.ci/run``): the testbench under sign-off, synthesis, placement with its checks, equivalence of the placed netlist, sign-off's early checks and the floorplan and scan check, on the global placements of the release, the compact derivative, the tape-out base and the 1 GHz grade, and the synthesis of release 1.3.1's patched RTL and of releases 1.3.2 and 1.4.1
    * - ``make``
      - Every stage from the committed files to the GDS, with the ECO stage on the routed database, each redone only when its inputs' content changes
    * - ``make signoff``
-     - The whole sign-off run on the six final layouts, the 1 GHz grade, the single-store ECO, release 1.0.1, the serialize ECO, the compact derivative and the tape-out base, two at a time, each followed by the project's own checks (``SIGNOFF_FLAGS=--record`` records the figures)
+     - The whole sign-off run on the eight final layouts, the early-report ECOs on the 1 GHz grade and on release 1.3.1, the 1 GHz grade, the single-store ECO, release 1.0.1, the serialize ECO, the compact derivative and the tape-out base, two at a time, each followed by the project's own checks (``SIGNOFF_FLAGS=--record`` records the figures)
    * - ``make handoff``
-     - The hand-off views in ``build/handoff``, those of release 1.1 in ``build/handoff_serialize`` and those of release 1.2 in ``build/handoff_compact`` those of release 1.3 in ``build/handoff_spares`` with the spare map and those of release 1.3.1 in ``build/handoff_single_store`` with the spare map left and the changed masks (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of ``make signoff`` (*Banting-disp integration notes*, Rebuilding the views)
+     - The hand-off views in ``build/handoff``, those of release 1.1 in ``build/handoff_serialize`` and those of release 1.2 in ``build/handoff_compact`` those of release 1.3 in ``build/handoff_spares`` with the spare map those of release 1.3.1 in ``build/handoff_single_store`` with the spare map left and the changed masks, and those of releases 1.3.2 and 1.4.1 in ``build/handoff_early_report`` and ``build/handoff_grade_early_report`` (GDS, abstract, netlists, timing models, SPEF, constraints, timing and IR reports, scan chains), then their own checks; it needs the IR reports of ``make signoff`` (*Banting-disp integration notes*, Rebuilding the views)
    * - ``make sim``
      - The testbench in Verilator and in the simulator
    * - ``make lane-count``
@@ -119,6 +119,20 @@ tools that run each step are listed in ``tools/README.rst``.
      - The equivalence checker on the grade's netlist against release 1.3.1's RTL, whole and unit by unit (outside CI and sign-off; only exit 0 passes)
    * - ``make grade-picture``
      - Redraws ``runs/grade_layout.png`` from the grade's final layout
+   * - ``make early-report``, ``make grade-early-report``
+     - Releases 1.3.2 and 1.4.1: the early-report ECO on the routed layouts of releases 1.3.1 and 1.4, with new cells placed beside the completion table and only the changed nets routed, to GDS (also part of ``make``)
+   * - ``make early-report-patch``
+     - Both patches from the routed netlists, checked by simulation against the synthesis of the changed RTL, with no layout change
+   * - ``make early-report-signoff``, ``make grade-early-report-signoff``
+     - Sign-off as ``banting_disp_early_report`` and ``banting_disp_1ghz_early_report``, each followed by its own checks (also part of ``make signoff``)
+   * - ``make early-report-handoff``, ``make grade-early-report-handoff``
+     - The hand-off views of both ECO layouts, with the abstract compared with release 1.0.1's (also part of ``make handoff``)
+   * - ``make early-report-bench``
+     - The testbench of release 1.3.2 in Verilator: every design file run and the control runs at 8 lanes, and the new test and the workload at 6
+   * - ``make early-report-record-check``
+     - Every run of release 1.3.2's design file with a check bound into the completion table that each commit uses its own entry's read, made after the cycle of its record write
+   * - ``make early-report-synth``
+     - Synthesis of both changed RTL copies, the ECOs' equivalence references (in CI)
    * - ``make prove-variants``
      - Each patched RTL copy in ``tests/cases/variants``, synthesized and checked for equivalence with the design (outside CI)
    * - ``make check-cases``

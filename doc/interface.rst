@@ -1515,8 +1515,8 @@ Completion table
 ----------------
 
 Every group sent holds one of 64 entries from the cycle its tag is given out
-until it commits or is discarded. The entry accepts finish reports from the
-cycle in which the group is on the rename port.
+until it commits or is discarded. A report that arrives before the cycle in
+which its group is on the rename port is ignored.
 
 A finish report names a tag and a slot. Reports are taken one cycle after they
 arrive, all eight together. A report marks the slot finished if the group is

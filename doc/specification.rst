@@ -355,14 +355,20 @@ Completion table
 ----------------
 
 Each of the 64 entries keeps a valid bit, a 5-bit operation mask and a 5-bit
-finished mask in flops (704 flops). Its 256-bit group record is written into the
-four GCT SRAMs when the group is dispatched. The eight finish reports are
-registered at the east edge and applied in the next cycle, each setting one
-finished bit. The oldest group commits when its finished mask equals its
-operation mask, at most one group per cycle. Its record is read ahead, so it goes
-out on the commit port with ``commit_valid`` and the tag. The timing of finish and
-commit as seen at the ports is in *Banting-disp interface*, section "Completion
-table".
+finished mask in flops (704 flops). A group is dispatched from the crossbar
+stage, the cycle before it is on the rename port, and its 256-bit group record
+is written into the four GCT SRAMs at the end of its port cycle. The eight
+finish reports are registered at the east edge and applied in the next cycle,
+each setting one finished bit. A report that arrived in the cycle in which its
+entry was dispatched is dropped when it is applied, because its group was not
+yet on the rename port and the entry's previous group had left. The oldest group
+commits when its finished mask equals its operation mask, at most one group per
+cycle. Its record is read ahead, so it goes out on the commit port with
+``commit_valid`` and the tag. The earliest report taken arrives in the port
+cycle, so a commit uses a read made at least one cycle after the record's write,
+and the memories' old data on a read and write of one address is never used. The
+timing of finish and commit as seen at the ports is in *Banting-disp interface*,
+section "Completion table".
 
 Clocks
 ------
@@ -1267,6 +1273,54 @@ former AOI21 and NOR2 within 6 um. The fill works to 12.5 um at global
 placement instead of 13 um, and the clusters keep clear of the gcells where
 the grade's first trials overflowed.
 
+Early finish reports (releases 1.3.2 and 1.4.1)
+-----------------------------------------------
+
+A back end can only report a group that it has seen on the rename port, so the
+completion table must ignore a report that arrives before that cycle (*Banting-disp
+interface*, Completion table). Releases 1.0 to 1.4 took a report that arrived in
+the dispatch cycle, the cycle before the group is on the port: it was
+registered then and applied at the end of the port cycle, when the entry's
+valid bit was already set. Such a report marks the new group, which then
+commits unreported. An entry is given out again in its commit port cycle, so a
+report repeated for the entry's previous group can arrive in that dispatch
+cycle. A report in the dispatch cycle also lets the group commit two cycles
+after its port cycle, and that commit uses the read-ahead made at the edge
+that writes the record, which returns the old word.
+
+Releases 1.3.2 and 1.4.1 drop the report where it is applied. The record write
+registers beside the memories (``write_q``, ``write_tag_q``) hold the entry
+that was dispatched in the last cycle, so a registered report is applied only
+when it does not name that entry::
+
+   taken[r] = finish_valid_q[r] & !(write_q & finish_tag_q[r] == write_tag_q)
+
+All three terms are registers, and the change adds no flop and no stage. It is
+a patch on release 1.3.1's RTL (``eco/early_report/rtl.patch``) and applies
+unchanged after the grade's timing patch. The port behaviour is that of the
+interface at every lane count.
+
+The ECO
+~~~~~~~
+
+Both releases are ECOs on the routed layouts of releases 1.3.1 and 1.4, with
+new cells. Each report's tag is compared with the write tag by six XOR2s,
+two NOR3s join them, and an AO31 of the two NOR3s, the write flag and the
+report register's inverted output drives that output's old loads. Each write
+tag bit reaches its eight XOR2s through a BUFx4, so the patch is 79 cells:
+48 XOR2, 16 NOR3, 8 AO31, 6 BUFx4 and an inverter of ``write_q``. The new
+cells are placed at the mean of the cells on their nets and legalized with
+every other cell locked, and only the nets whose pins changed are routed
+again. The scan chains, the clock tree and every placed cell stay as they are.
+
+A patch from the spare fabric was tried first, and it failed on timing. The
+48 compares need 48 XOR2s, or NOR2 and AOI21 pairs, and the clusters hold one
+XOR2 each, so the compares spread up to 60 um from the report registers and
+each write tag bit carried up to 143 fF. The estimate from the placement gave
+-306 ps of setup at SS at 900 MHz and -215 ps at 1 GHz. The new cells keep
++329 ps and +207 ps on the paths through them (our own timing of the routed
+layouts), and so the change touches the base layers too.
+
 Verification
 ------------
 
@@ -1330,6 +1384,19 @@ accesses in the first cycle after each. ``+test=workload +single_store`` gives
 4,593 operations per 1,000 cycles, which is recorded and not bound. The workload
 with both controls at 0 must still reach 5,000. The four-state run of the final
 netlist reads register 1 after the reset and at the end.
+
+The testbench of releases 1.3.2 and 1.4.1 (``eco/early_report/tb.patch``, after
+release 1.3.1's) adds ``+test=early_finish``, which the commit run also runs,
+since the design file holds at most twelve runs. It reports a lone group from
+an empty block, and tag 64 after the full table's oldest group has committed,
+once in the group's rename port cycle and once in the cycle before, and checks
+that the first report is taken and the second ignored, with the group's own
+record on the commit port. The cycles are measured by the first pass, so the
+test does not rest on the latency. It fails on release 1.3.1's RTL at 8 and 6
+lanes. ``make early-report-record-check`` runs every run again with a check
+bound into the completion table: every commit uses the read of its own entry,
+made after the cycle of that entry's record write. Its case runs the new test
+on release 1.3.1's RTL, where the check fails.
 
 The sign-off command judges the testbench on the RTL and netlists, equivalence,
 crossings, timing, layout, IR drop and DRC. Our own scripts cover what it does not
