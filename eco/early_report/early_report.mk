@@ -317,3 +317,20 @@ grade-early-report-lockstep: $(ERP_DIR)/rtl.f $(ERG_DIR)/rtl.f
 		LOCKSTEP_RTL='$(ERG_RTL_FILES)'
 
 .PHONY: grade-early-report-lockstep
+
+# Pictures for the run record and the README: release 1.4.1's layout, and
+# each ECO's new cells (blue) and routed nets (red) over its die
+early-report-picture: $(ERP_RESULTS)/6_final.gds $(ERG_RESULTS)/6_final.gds
+	DEF=$(ERG_RESULTS)/6_final.def LEFS='$(PICTURE_LEFS)' PNG=runs/grade_early_report_layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+		> $(ERG_DIR)/picture.log 2>&1 || { tail -5 $(ERG_DIR)/picture.log; exit 1; }
+	for build in early_report grade_early_report; do \
+		dir=build/$$build/eco; \
+		{ printf 'instance\n'; awk '/dbInst_create/ { sub(/\]$$/, "", $$NF); print $$NF }' $$dir/edits.tcl; } \
+			> $$dir/new_cells.tsv; \
+		python3 eco/single_store/nets_picture.py --def $(PNR_DIR)/results/asap7/banting_disp/$$build/6_final.def \
+			--lef $(PICTURE_LEFS) --nets $$dir/routed_nets.txt --used $$dir/new_cells.tsv \
+			--png runs/$${build}_nets.png || exit 1; \
+	done
+
+.PHONY: early-report-picture
