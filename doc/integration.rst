@@ -766,3 +766,27 @@ in view. At 1 GHz the macros draw 40.1 mW
 (2.23 mW for each 1R1W macro and 3.34 mW for each microcode macro), against
 36 mW at 900 MHz, and the figures that rest on their typical-only views are
 estimates.
+
+
+Releases 1.3.2 and 1.4.1: early finish reports
+-----------------------------------------------
+
+Releases 1.3.2 and 1.4.1 are releases 1.3.1 and 1.4 with the completion
+table's change for early finish reports: a report that arrives before the
+cycle in which its group is on the rename port is ignored (*Banting-disp
+interface*, Completion table). A back end built for the interface sees no
+other difference at the ports. Releases 1.0 to 1.4 take a report that
+arrives in the cycle before the port cycle, and a back end that may send one
+(a late repeat for an entry's previous group, for example) must not be paired
+with them.
+
+Both releases are ECOs with 79 new cells placed beside the completion table,
+and every cell of release 1.3.1 or 1.4 keeps its place and master. A chip that
+took release 1.3's or 1.4's masks makes every mask again. Ports, pins, pin
+order, outline, supply pins and the clock tree are unchanged, and the
+abstracts in ``build/handoff_early_report`` and
+``build/handoff_grade_early_report`` pass ``make check-abstract-same`` against
+release 1.0.1's. The netlist, timing views, SPEF and constraints replace those
+of releases 1.3.1 and 1.4, and the chain lists and spare maps are theirs. The
+static drop from the supply pins is that of releases 1.3.1 and 1.4 (2.79% and
+2.69% at 900 MHz, 2.92% and 2.89% at 1 GHz, estimates).

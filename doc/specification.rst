@@ -1450,4 +1450,7 @@ design review*, R20 to R22): the tags carry the completion table's wrap bit,
 ``reset_sync`` has two plain flops after its pulse catcher, and the completion
 table compares the entries a flush keeps from its head pointer alone, because
 the wider tag had left the ``flush_tag`` path with 1.9 ps of setup slack. The
-record of these changes is ``runs/review_cases.rst``.
+record of these changes is ``runs/review_cases.rst``. Releases 1.1 to 1.4 changed it
+as patches on copies, for the two controls and the 1 GHz grade, and releases
+1.3.2 and 1.4.1 for the early finish reports that a failing test showed
+(``runs/early_report.rst``).
