@@ -82,3 +82,9 @@ grade_t4,6_final,6_final (sign-off slack),10.0,,10.0,12,0,,95032bc,grade.rst
 grade_t5,6_final,6_final (sign-off),2.4,0.0,9.1,19,0,5281.5,5ece46e,grade.rst
 grade_t6,6_final,6_final (sign-off slack),27.8,0.0,9.3,9,0,,349c470,grade.rst
 release_1_4_grade,6_final,6_final (sign-off),27.8,0.0,9.3,9,0,5319.8,9a8332d,grade.rst
+early_report_spare_a,dry run,6_final of release 1.3.1 with the edits (estimate),-143.5,,15.0,,,,patch.py before b5e2686 (spares; one buffer a write tag bit),early_report.rst
+early_report_spare_b,dry run,6_final of release 1.3.1 with the edits (estimate),-305.8,,15.0,,,,patch.py before b5e2686 (spares; compares grouped by bit),early_report.rst
+grade_early_report_spare_a,dry run,6_final of release 1.4 with the edits (estimate),-451.6,,25.1,,,,patch.py before b5e2686 (spares; one buffer a write tag bit),early_report.rst
+grade_early_report_spare_b,dry run,6_final of release 1.4 with the edits (estimate),-214.9,,25.1,,,,patch.py before b5e2686 (spares; compares grouped by bit),early_report.rst
+early_report,6_final,6_final (sign-off timing),40.9,0.0,7.3,,0,,d4661e5,early_report.rst
+grade_early_report,6_final,6_final (sign-off timing),27.7,0.0,9.3,,0,,d4661e5,early_report.rst

@@ -35,6 +35,24 @@ banting_disp_1ghz,setup_slack_ns,0.027755
 banting_disp_1ghz,synth_cells,29225
 banting_disp_1ghz,timed_endpoints,26710
 banting_disp_1ghz,wire_length_um,355612
+banting_disp_1ghz_early_report,bench_latency_cycles,6
+banting_disp_1ghz_early_report,bench_measure_end_ns,4332
+banting_disp_1ghz_early_report,bench_measure_start_ns,332
+banting_disp_1ghz_early_report,bench_ops_per_kcycle,5000
+banting_disp_1ghz_early_report,cell_area_um2,5333.29
+banting_disp_1ghz_early_report,core_area_um2,19919.2
+banting_disp_1ghz_early_report,die_area_um2,21190.6
+banting_disp_1ghz_early_report,die_aspect,1.57209
+banting_disp_1ghz_early_report,excepted_endpoints,1236
+banting_disp_1ghz_early_report,exceptions,8
+banting_disp_1ghz_early_report,hold_slack_ns,0.009343
+banting_disp_1ghz_early_report,max_delays_ns,11
+banting_disp_1ghz_early_report,period_ns,1
+banting_disp_1ghz_early_report,power_mw,56.7346
+banting_disp_1ghz_early_report,setup_slack_ns,0.027711
+banting_disp_1ghz_early_report,synth_cells,29404
+banting_disp_1ghz_early_report,timed_endpoints,26710
+banting_disp_1ghz_early_report,wire_length_um,356386
 banting_disp_compact,bench_latency_cycles,6
 banting_disp_compact,bench_measure_end_ns,4809
 banting_disp_compact,bench_measure_start_ns,365
@@ -53,6 +71,24 @@ banting_disp_compact,setup_slack_ns,0.032955
 banting_disp_compact,synth_cells,29218
 banting_disp_compact,timed_endpoints,26706
 banting_disp_compact,wire_length_um,343073
+banting_disp_early_report,bench_latency_cycles,6
+banting_disp_early_report,bench_measure_end_ns,4809
+banting_disp_early_report,bench_measure_start_ns,365
+banting_disp_early_report,bench_ops_per_kcycle,5000
+banting_disp_early_report,cell_area_um2,5266.7
+banting_disp_early_report,core_area_um2,19919.2
+banting_disp_early_report,die_area_um2,21190.6
+banting_disp_early_report,die_aspect,1.57209
+banting_disp_early_report,excepted_endpoints,1236
+banting_disp_early_report,exceptions,8
+banting_disp_early_report,hold_slack_ns,0.007268
+banting_disp_early_report,max_delays_ns,11.111
+banting_disp_early_report,period_ns,1.111
+banting_disp_early_report,power_mw,51.0088
+banting_disp_early_report,setup_slack_ns,0.040853
+banting_disp_early_report,synth_cells,29147
+banting_disp_early_report,timed_endpoints,26710
+banting_disp_early_report,wire_length_um,349606
 banting_disp_serialize,bench_latency_cycles,6
 banting_disp_serialize,bench_measure_end_ns,4809
 banting_disp_serialize,bench_measure_start_ns,365
